@@ -1,0 +1,410 @@
+Imandra-MTE interface specification
+===================================
+
+Imandra-MTE marks the live objects of a heap. Software gives it the heap
+bounds, the type table and a root list over APB, sets START, and the engine
+writes one mark bit per heap word into the bitmap in memory. This document
+gives everything that can be seen at the ports of ``mte_top`` and of the
+hardened slice ``mte_slice``: the ports, the register map, the memory formats
+and the outcome wherever two requests meet on one address or resource.
+Cycle numbers count ``clk`` edges. A "pulse" is high for exactly one cycle.
+
+Memory formats
+--------------
+
+References are 48-bit byte addresses held in 64-bit words. Bits 63:48 of a
+word in memory are ignored. A reference is *markable* when
+``ref != 0``, ``ref[2:0] == 0`` and ``HEAP_BASE <= ref < HEAP_LIMIT``.
+Every other word read from a reference slot, a root list or the barrier feed
+is *dropped* and counted in DROPPED.
+
+=================  ====================================================
+item               format
+=================  ====================================================
+heap offset        ``ref - HEAP_BASE``; HEAP_BASE and HEAP_LIMIT are
+                   multiples of 8 KB (bits 12:0 are ignored)
+owner slice        ``ref[12:10]``: slice *s* owns every kilobyte *k* of
+                   the heap with ``k mod 8 == s``
+bitmap             one bit per 8-byte word; the 128-bit line of heap
+                   kilobyte *k* (offset[47:10]) is at BITMAP_BASE + 16*k,
+                   bit *i* of the line marks the word at offset
+                   1024*k + 8*i. Software clears the bitmap before START.
+object             header word at the object's reference A; its *n*
+                   reference words at A-8, A-16 ... A-8n; primitive
+                   words at A+8 upward (the bidirectional layout of
+                   'An Embedded GC Module with Support for Multiple
+                   Mutators', section 3.3)
+header             bits 31:0 are the type index; other bits are ignored
+type entry         64-bit word at TYPE_BASE + 8*type: bits 15:0 are the
+                   number of reference words *n*, bits 47:32 the number
+                   of primitive words; other bits are ignored
+root list          ROOT_COUNT 64-bit words from ROOT_BASE
+spill area         slice *s* uses SPILL_SIZE bytes from
+                   SPILL_BASE + s*SPILL_SIZE, 16 bytes per two entries
+=================  ====================================================
+
+An object is marked when its bit goes from 0 to 1. Only then are its
+reference words read and each markable one is tested in turn, so every object
+reachable from the roots and the barrier feed ends marked exactly once and
+no other bit is written to 1. Reference words of an object are read with the
+layout above whether or not they lie inside the heap bounds. A reference to
+an address that holds no object header is the caller's fault and gives
+unspecified marks, never a hang.
+
+Top-level ports (``mte_top``)
+-----------------------------
+
+Clocks, resets and test (west edge)
+
+==============  ====  =====  ===============================================
+port            dir   width  description
+==============  ====  =====  ===============================================
+clk             in    1      core clock, 1.0 GHz
+rst_n           in    1      core-domain reset, active low, asynchronous;
+                             also resets the mesh stop's side of the AXI
+                             and barrier ports
+pclk            in    1      APB clock, 100 MHz, asynchronous to ``clk``
+presetn         in    1      APB-domain reset, active low, asynchronous
+scan_en         in    1      scan shift enable
+test_mode       in    1      test mode: clock gates open, reset
+                             synchronizers bypassed
+scan_in         in    17     chains 0-15: ``clk`` domain, chain 2s and 2s+1
+                             pass through slice *s*; chain 16: ``pclk``
+scan_out        out   17     scan outputs, 0 while ``scan_en`` is 0
+==============  ====  =====  ===============================================
+
+APB4 completer on ``pclk`` (west edge)
+
+==============  ====  =====  ===============================================
+port            dir   width  description
+==============  ====  =====  ===============================================
+psel            in    1
+penable         in    1
+pwrite          in    1
+paddr           in    12     byte address; bits 1:0 ignored
+pwdata          in    32
+pstrb           in    4      byte strobes; a write with a strobe of 0 in a
+                             field's bytes leaves those bytes unchanged
+pprot           in    3      ignored
+prdata          out   32
+pready          out   1      low while the access crosses to ``clk``
+pslverr         out   1      see "Errors and refusals"
+irq             out   1      level, on ``pclk``: CTRL.IRQ_EN and
+                             (STATUS.DONE or STATUS.ERROR)
+==============  ====  =====  ===============================================
+
+AXI4 manager on ``clk`` (south edge). Data is 256 bits, addresses 48 bits,
+IDs 9 bits: ``{source[3:0], tag[4:0]}``, source 0 to 7 for the slices and 8
+for the root fetch. Optional AXI4 signals that are absent take the
+protocol's defaults (full-width size, INCR bursts, normal access).
+
+===================  ====  =====  ==========================================
+port                 dir   width  description
+===================  ====  =====  ==========================================
+m_axi_arvalid        out   1
+m_axi_arready        in    1
+m_axi_arid           out   9
+m_axi_araddr         out   48     32-byte aligned
+m_axi_arlen          out   8      beats - 1, at most 15; bits 7:4 are 0
+m_axi_rvalid         in    1
+m_axi_rready         out   1      0 in core reset, 1 otherwise
+m_axi_rid            in    9
+m_axi_rdata          in    256
+m_axi_rresp          in    2      SLVERR or DECERR sets STATUS.ERROR
+m_axi_rlast          in    1
+m_axi_awvalid        out   1
+m_axi_awready        in    1
+m_axi_awid           out   9
+m_axi_awaddr         out   48     16-byte aligned; every write is one beat
+m_axi_wvalid         out   1
+m_axi_wready         in    1
+m_axi_wdata          out   256    the 128-bit payload on both halves
+m_axi_wstrb          out   32     ``awaddr[4] ? 32'hffff0000 : 32'h0000ffff``
+m_axi_wlast          out   1      always 1
+m_axi_bvalid         in    1
+m_axi_bready         out   1      0 in core reset, 1 otherwise
+m_axi_bid            in    9
+m_axi_bresp          in    2      SLVERR or DECERR sets STATUS.ERROR
+===================  ====  =====  ==========================================
+
+No burst crosses a 4 KB boundary. Reads and writes of one address are not
+ordered by AXI, so the engine itself never has a read and a write of the
+same bitmap line outstanding together (see "Ordering").
+
+Barrier feed on ``clk`` (south edge)
+
+==============  ====  =====  ===============================================
+port            dir   width  description
+==============  ====  =====  ===============================================
+bar_valid       in    1      a beat of four references is offered
+bar_ready       out   1      the beat is taken in a cycle with both high
+bar_ref         in    192    lane *i* is bits 48i+47:48i; a zero lane is
+                             empty, any other unmarkable lane is dropped
+==============  ====  =====  ===============================================
+
+``bar_ready`` is 0 in core reset, from reset until the first START has
+finished invalidating the slices' caches, from the end of each run (DONE,
+ABORT or an error stop) until the next START has finished invalidating,
+while a root beat waits for the lanes, and while any lane is full. A
+reference offered between runs is therefore held by the mesh stop and marked
+in the next run; it is never tested against the last run's cache lines.
+
+South-edge pin order
+--------------------
+
+West to east: ``bar_*``, ``m_axi_ar*``, ``m_axi_r*``, ``m_axi_w*``,
+``m_axi_aw*``, ``m_axi_b*``. Inside a group the ports follow the tables
+above, and each bus is in bit order from bit 0 (west). The order is frozen
+from revision a0.
+
+Registers
+---------
+
+Byte addresses on ``paddr``. Unlisted addresses read 0 and ignore writes
+without error. 48-bit addresses are split into a low word (bits 31:0) and a
+high word (bits 47:32 in bits 15:0). Reset values are 0 except CTX_LIMIT.
+
+======  ============  ====  ===================================================
+offset  name          type  fields
+======  ============  ====  ===================================================
+0x000   CTRL          RW    [0] START (write 1 starts a run, reads 0);
+                            [1] DRAIN (the mutators have stopped: the run may
+                            end once no work is left);
+                            [2] ABORT (write 1 stops a run, reads 0);
+                            [3] IRQ_EN
+0x004   STATUS        RO,   [0] BUSY; [1] DONE (W1C); [2] ERROR (W1C);
+                      W1C   [3] SPILL_ACTIVE (some slice is spilling its stack
+                            to memory); [4] SPILL_SEEN (some slice has spilled
+                            to memory in this run; reads 0 in revision a0);
+                            [8] read error response; [9] write error
+                            response; [10] spill area overflow
+0x010   HEAP_BASE_LO  RW    bits 31:13 (12:0 read 0)
+0x014   HEAP_BASE_HI  RW    bits 47:32
+0x018   HEAP_LIMIT_LO RW    bits 31:13
+0x01C   HEAP_LIMIT_HI RW    bits 47:32
+0x020   BITMAP_BASE_LO RW   bits 31:4
+0x024   BITMAP_BASE_HI RW   bits 47:32
+0x028   TYPE_BASE_LO  RW    bits 31:3
+0x02C   TYPE_BASE_HI  RW    bits 47:32
+0x030   ROOT_BASE_LO  RW    bits 31:5
+0x034   ROOT_BASE_HI  RW    bits 47:32
+0x038   ROOT_COUNT    RW    number of root words
+0x040   SPILL_BASE_LO RW    bits 31:4
+0x044   SPILL_BASE_HI RW    bits 47:32
+0x048   SPILL_SIZE    RW    bytes per slice, bits 31:4
+0x04C   CTX_LIMIT     RW    contexts used per slice, 8 to NUM_CTX; reset 16
+0x050   MARKED        RO    objects marked in this run
+0x054   CYCLES        RO    cycles from START taking effect to DONE
+0x058   DROPPED       RO    words dropped as unmarkable in this run
+======  ============  ====  ===================================================
+
+The configuration registers are 0x010 to 0x04C. START clears DONE, ERROR,
+the error causes, MARKED, CYCLES and DROPPED. IRQ follows DONE and ERROR,
+so writing 1 to them clears it.
+
+Errors and refusals
+~~~~~~~~~~~~~~~~~~~
+
+=================================================  =========================
+access                                             outcome
+=================================================  =========================
+any access while the core domain is in reset       PSLVERR, PRDATA 0, no
+                                                   effect
+write of CTRL with START = 1 while BUSY            PSLVERR, nothing changes
+                                                   (DRAIN, ABORT and IRQ_EN
+                                                   of the same write too)
+write of a configuration register while BUSY       PSLVERR, nothing changes
+write of CTX_LIMIT outside 8 to NUM_CTX            PSLVERR, nothing changes
+other writes of CTRL while BUSY (DRAIN, ABORT,     accepted
+IRQ_EN)
+=================================================  =========================
+
+An access is complete or absent: a reset of either domain in the middle of an
+access never lets part of it take effect.
+
+Run sequence
+~~~~~~~~~~~~
+
+1. START takes effect in ``clk``: BUSY is set, the slices' bitmap lines and
+   type-layout cache entries are invalidated, the counters are cleared.
+2. The root fetch reads ROOT_COUNT words. Roots and barrier references go
+   through four lanes to the owning slice's bank.
+3. Marking runs. When DRAIN is 1, the root fetch has finished, the lanes are
+   empty, no reference is in flight and every slice is idle, for eight
+   consecutive cycles, every slice writes back its dirty bitmap lines.
+4. After the last write response, DONE is set (and IRQ if enabled). BUSY
+   clears once no AR or AW is outstanding.
+
+ABORT stops issuing work: outstanding reads and writes complete and their
+data are discarded, dirty lines are dropped, and the bitmap in memory is
+undefined. A read or write error response, or a slice's spill area overflow,
+stops the run in the same way and sets ERROR. BUSY stays 1 after DONE, ABORT
+or an error until no AR or AW is outstanding.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+===========================================  ================================
+case                                         outcome
+===========================================  ================================
+one bitmap word tested on consecutive        each test sees every earlier
+cycles (A, A; A, B, A; A, X, A' in a line)   set: the first sets and pushes,
+                                             the later ones find the bit set
+two sources to one bank in one cycle         round-robin over the 12
+                                             sources; the loser waits, order
+                                             between sources is free
+two references to one uncached line          one fill; the second waits for
+                                             it and sees the first's bit
+two lines of one cache index in flight       the later reference waits until
+                                             the fill and the victim's write
+                                             response have both arrived
+read after a write-back of the same line     the read is not issued until the
+                                             write response has arrived
+APB access during core reset                 PSLVERR, PRDATA 0
+START while busy                             PSLVERR, nothing changes
+configuration write while busy               PSLVERR, nothing changes
+barrier references before START              held (``bar_ready`` = 0) until
+                                             START has invalidated the caches
+barrier and root references at once          lanes interleave them; order is
+                                             free
+header read and stack spill at the arbiter   independent request classes;
+                                             order is free
+===========================================  ================================
+
+Resets
+~~~~~~
+
+=====================  ========================================================
+reset                  effect
+=====================  ========================================================
+``rst_n`` alone        all ``clk`` registers, the slices and the AXI and
+                       barrier sides reset; RREADY, BREADY and ``bar_ready``
+                       are 0; outstanding AXI transactions are abandoned (the
+                       mesh stop resets with ``rst_n``); APB accesses get
+                       PSLVERR until the core domain is out of reset and an
+                       access that was in flight completes with PSLVERR
+``presetn`` alone      the APB interface and its side of the crossing reset;
+                       a run in progress goes on; the configuration and
+                       status registers keep their values; an access in
+                       flight is abandoned whole (its write is either done
+                       or not done)
+both                   everything resets; the first access after release
+                       behaves as after power-up
+=====================  ========================================================
+
+Every reset synchronizer asserts its output synchronously: the raw reset
+passes through two flops with asynchronous clear and then two plain flops,
+so no functional register sees a reset edge inside its setup window. The
+first APB access may start in the first ``pclk`` cycle after ``presetn``
+rises; it waits (PREADY low) until both domains are out of reset.
+
+Slice ports (``mte_slice``)
+---------------------------
+
+All ports are on the south edge and every one is registered inside the slice
+(an input enters a flop, an output leaves a flop). ``clk`` and the top's
+synchronized ``rst_n`` are shared by all slices.
+
+Control and status
+
+==============  ====  =====  ==================================================
+port            dir   width  description
+==============  ====  =====  ==================================================
+clk             in    1
+rst_n           in    1      synchronous, from the top's reset synchronizer
+slice_id        in    3      tied at the top
+scan_en         in    1
+test_mode       in    1
+scan_in         in    2
+scan_out        out   2      0 while ``scan_en`` is 0
+cfg_we          in    1      configuration write, one word
+cfg_addr        in    4      0/1 HEAP_BASE lo/hi, 2/3 HEAP_LIMIT, 4/5
+                             BITMAP_BASE, 6/7 TYPE_BASE, 8/9 SPILL_BASE, 10
+                             SPILL_SIZE, 11 CTX_LIMIT
+cfg_wdata       in    32
+ctl_start       in    1      pulse: invalidate, clear state, start
+ctl_abort       in    1      pulse: stop, discard work
+ctl_drain       in    1      pulse: write back every dirty line
+sts_idle        out   1      no reference, object, read or write in the slice
+sts_drained     out   1      a drain since the last start has finished: no
+                             dirty line, no outstanding write
+sts_spilling    out   1      from a memory spill's request to its last write
+                             response
+sts_spill_seen  out   1      revision a0: tied low
+sts_error       out   1      sticky until start: spill area overflow or an
+                             error response to one of this slice's requests
+sts_marked      out   1      pulse per object marked by this slice's bank
+sts_tested      out   1      pulse per reference whose test completed
+sts_dropped     out   3      words dropped by this slice's extractor this cycle
+==============  ====  =====  ==================================================
+
+``sts_idle`` and ``sts_tested`` have the same latency from the bank, so a
+test that pushes an object is never seen as a completed test of an idle
+slice.
+
+Memory requests
+
+==============  ====  =====  ==================================================
+port            dir   width  description
+==============  ====  =====  ==================================================
+mrd_valid       out   1      a read request is presented
+mrd_hdr         out   1      it is a header read
+mrd_addr        out   48     32-byte aligned
+mrd_len         out   4      beats - 1
+mrd_tag         out   5      the slice's tag, unique among its outstanding reads
+mrd_gnt         in    1      pulse: the request with ``mrd_gnt_tag`` was issued
+mrd_gnt_tag     in    5
+mwr_valid       out   1      a one-beat write request is presented
+mwr_addr        out   48     16-byte aligned; bit 4 selects the beat half
+mwr_data        out   128
+mwr_tag         out   5
+mwr_gnt         in    1      pulse: the write with ``mwr_gnt_tag`` was issued
+mwr_gnt_tag     in    5
+mrs_valid       in    1      a read beat for this slice
+mrs_tag         in    5
+mrs_data        in    256
+mrs_last        in    1
+mrs_err         in    1
+mwb_valid       in    1      a write response for this slice
+mwb_tag         in    5
+mwb_err         in    1
+==============  ====  =====  ==================================================
+
+A request is held until granted; while it is not granted the slice may
+replace it by another (of any class) from one cycle to the next. The grant
+names the tag that was issued, so both sides agree on which request went out.
+The top grants a slice's read at most once in four cycles and its write at
+most once in four cycles, and the slice no longer presents a granted tag from
+the second cycle after the grant appears at its port. Read data are never
+refused: a slice issues a read only with room reserved for all its beats.
+
+References
+
+==============  ====  =====  ==================================================
+port            dir   width  description
+==============  ====  =====  ==================================================
+xo_valid        out   1      a markable reference leaves the extractor
+xo_ref          out   48
+xo_credit       in    1      pulse: one entry of the top's queue for this
+                             source was freed
+bi_valid        in    1      a reference for this slice's bank
+bi_ref          in    48
+bi_credit       out   1      pulse: one entry of the bank's input queue was
+                             freed
+==============  ====  =====  ==================================================
+
+Both reference ports are credit based with four credits after reset: a side
+sends only while it holds a credit. The path from ``xo_valid`` to the
+bank's result is seven cycles at most without contention: extractor output
+register, top input register, crossbar output register, bank input queue,
+B0, B1, and the result in B2.
+
+Ordering
+--------
+
+- A bank keeps at most one request per cache index in flight: a later
+  reference to a line of that index waits until the earlier fill and its
+  victim's write response have both arrived.
+- A stack fill from memory waits for the write responses of the spill it
+  reads back.
+- DONE follows the last write response of the drain.
