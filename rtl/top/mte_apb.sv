@@ -1,0 +1,150 @@
+// APB4 completer in the pclk domain; each access crosses to the core clock by a four-phase handshake.
+module mte_apb (
+  input  logic        pclk,
+  input  logic        prst_n,          // synchronized presetn
+  input  logic        core_reset_n,    // rst_n pin, asynchronous
+  input  logic        test_mode,
+  // APB4
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0] paddr,           // bits 1:0 ignored
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0] pwdata,
+  input  logic [3:0]  pstrb,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  output logic        irq,
+  // crossing to mte_regs
+  output logic        apb_request,
+  output logic        apb_write,
+  output logic [9:0]  apb_addr,
+  output logic [31:0] apb_wdata,
+  output logic [3:0]  apb_strb,
+  input  logic        apb_ack,
+  input  logic [31:0] apb_rdata,
+  input  logic        apb_error,
+  input  logic        irq_level
+);
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT_ACK,
+    APB_WAIT_RELEASE
+  } apb_state_t;
+
+  apb_state_t state;
+  logic       core_ready;
+  logic       ack_synced;
+  logic [1:0] settle;
+  logic       settled;
+  logic       start;
+
+  // CORE RESET FLAG
+  // rst_n is brought into pclk through a reset synchronizer of its own: the
+  // asynchronous clear catches a core reset of any length, which a plain
+  // two-flop synchronizer could miss between two pclk edges. The flag is
+  // released four pclk edges after rst_n, well after the core's own
+  // synchronizer (four clk edges).
+  mte_rst_sync u_core_flag (
+    .clk         (pclk),
+    .rst_async_n (core_reset_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_ready)
+  );
+
+  mte_sync #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (apb_ack),
+    .q     (ack_synced)
+  );
+
+  mte_sync #(
+    .WIDTH (1)
+  ) u_irq_sync (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (irq_level),
+    .q     (irq)
+  );
+
+  // After presetn the synchronizers above need two cycles before their
+  // outputs mean anything; an access waits that long.
+  always_ff @(posedge pclk) begin
+    if (!prst_n)
+      settle <= '0;
+    else
+      settle <= {settle[0], 1'b1};
+  end
+
+  assign settled = settle[1];
+
+  // ACCESS
+  // An access starts in its setup phase, or in its access phase if the setup
+  // phase fell in the APB reset. pready stays up until the access phase sees it.
+  assign start = (state == APB_IDLE) && psel && !pready && settled && !ack_synced;
+
+  // The held access has no reset: presetn in the middle of an access drops
+  // the request but never changes what the clk side may still be reading.
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      apb_write <= pwrite;
+      apb_addr <= paddr[11:2];
+      apb_wdata <= pwdata;
+      apb_strb <= pstrb;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      state <= APB_IDLE;
+      apb_request <= 1'b0;
+      pready <= 1'b0;
+      prdata <= '0;
+      pslverr <= 1'b0;
+    end else begin
+      if (pready && psel && penable)
+        pready <= 1'b0;
+
+      case (state)
+        APB_IDLE: begin
+          if (start && !core_ready) begin
+            pready <= 1'b1;
+            prdata <= '0;
+            pslverr <= 1'b1;
+          end else if (start) begin
+            state <= APB_WAIT_ACK;
+            apb_request <= 1'b1;
+          end
+        end
+
+        APB_WAIT_ACK: begin
+          if (!core_ready) begin
+            state <= APB_WAIT_RELEASE;
+            apb_request <= 1'b0;
+            pready <= 1'b1;
+            prdata <= '0;
+            pslverr <= 1'b1;
+          end else if (ack_synced) begin
+            state <= APB_WAIT_RELEASE;
+            apb_request <= 1'b0;
+            pready <= 1'b1;
+            prdata <= apb_rdata;
+            pslverr <= apb_error;
+          end
+        end
+
+        default: begin
+          if (!ack_synced)
+            state <= APB_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
