@@ -157,38 +157,86 @@ bits; ``drain`` writes back every dirty line.
 Mark stack (``mte_stack``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sixteen entries in flops over the 256x64 SRAM, over the spill area in
-memory. Above a high mark the flops spill to the SRAM in blocks, with
-priority over memory traffic on the SRAM port, so a push is never refused;
-below a low mark they refill from the SRAM. When the SRAM is full it spills
-its oldest block to memory (two entries per 16-byte write) and fills back from
-memory once it has room. A fill from memory waits for the write responses of
-the spill it reads back. Exceeding SPILL_SIZE stops the run with an error.
+The stack is exactly last-in first-out over three layers. The newest entries
+are a 16-entry ring in flops, the older ones a 256-entry ring in the 256x64
+SRAM, and the oldest a stack of 16-byte pairs in the spill area.
+
+- The flops spill to the SRAM from 10 entries down to 6, one entry a cycle,
+  with first claim on the SRAM port. A push every cycle therefore holds the
+  flops at 10. They refill from the SRAM below 2 entries up to 6, so a pop
+  every cycle finds an entry despite the one-cycle SRAM read.
+- ``stk_push_ok`` is 1 when the next cycle's occupancy, counting a refill in
+  flight, is at most 11. That leaves room for the push in flight plus the
+  four that the bank may have admitted.
+- At 240 SRAM entries the stack writes its oldest block of 16 entries to
+  memory, eight 16-byte writes of two entries each. At 176 entries or fewer,
+  with no spill block running and every write response in, it reads back up
+  to four beats (16 entries) into a four-beat landing buffer reserved at
+  issue. Spill and fill never overlap, which also keeps a fill behind the
+  write responses of the spill it reads back.
+- ``stack_spilling`` rises with the first write request of a block and falls
+  the cycle after the block's last write response.
+- A pair due when the area already holds SPILL_SIZE/16 pairs sets
+  ``stack_overflow``; ``stk_push_ok`` then falls and the top stops the run.
+
+A slice that has spilled to memory pops at most one entry in about 14 cycles
+while it fills back, since one fill is in flight at a time. A slice's average
+need at the target throughput is one in 32 cycles.
 
 Outstanding-object table, header parser and extractor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``mte_oot`` holds NUM_CTX contexts, of which CTX_LIMIT are used. A free
-context pops a reference, reserves a slot in the beat buffer and queues the
-header read (the beat that holds the header) in the header-prefetch queue.
-``mte_hdr`` takes the header word, looks up the type-layout cache (128x64
-SRAM on ``type[6:0]``, tag ``type[31:7]``, valid bits in flops that
-``start`` clears), reads a missing type entry from memory, and forms the
-reference range. References that lie in the header beat below the header are
-taken from it; only the beats below it are read again, each burst with beat
-buffer room reserved before it is issued. ``mte_extract`` takes the beats in
-order, selects the words in the object's range, drops unmarkable ones and
-sends one reference per cycle on ``xo_*``.
+context pops a reference, reserves a beat-buffer slot and sets its pending
+flag; the header-prefetch queue is the set of pending flags, served round
+robin. One request engine alternates header reads (class 0, one beat at
+``A & ~31``, id = context) and field bursts (class 1) through one read port
+of the context table.
+
+``mte_extract`` owns the beat buffer: 16 slots, each holding the four 48-bit
+words of a beat with their markable flags, the context and the header word.
+The markable test is made on the arriving beat, so it is off the buffer's
+read path. A burst is issued only with room reserved for all its beats, and
+read data are never refused. Sixteen slots were chosen from the unit
+bench's throughput at 200 cycles of latency: 12 slots gave 31.5 cycles per
+object per slice, 14 gave 27.0 and 16 gave 23.7, against a target of 32.
+
+``mte_hdr`` reads the 32-bit type back through the buffer's read port and
+looks it up in the type-layout cache: 128x64 SRAM on ``type[6:0]``, word
+``{23'b0, type[31:7], n[15:0]}``, valid bits in 128 flops that ``start``
+clears in one cycle. The lookup is a pipeline of parse, P0, P1 (SRAM data and
+tag compare) and P2 (range). A miss reads the type beat (class 2); headers
+that miss while a fetch is in flight wait and are parsed again when the fill
+lands, and a lookup that read the cache just before a fill is parsed again
+rather than fetched twice.
+
+For an object at A with *n* references, the header beat holds
+``min(n, A[4:3])`` of them. The rest lie in ``ceil((n - A[4:3]) / 4)`` beats
+below it, read upward in bursts of at most 16 beats that stop at every 4 KB
+boundary and at the room available. When room is short a burst waits for room
+for at least four beats (or fewer if fewer remain); pops hold meanwhile, so
+room only grows and no context starves. Large objects therefore stream at
+about 16 beats per memory latency.
+
+``mte_extract`` then selects the words inside the object's range and sends
+one markable reference per cycle on ``xo_*``, with four credits that only
+``rst_n`` resets.
 
 Memory interface (``mte_mif``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mif holds one request per class, gives it a free tag and presents the
-requests on ``mrd_*`` and ``mwr_*`` in turn, replacing one that is not
-granted by the next class after one cycle. A grant frees the class's holding
-register. Read beats are steered by tag to their class, with the requester's
-id. The engine never deasserts RREADY outside reset, so no consumer of read
-data may wait: every read has room reserved for its whole response.
+The mif holds one request per class in a holding register. A held request
+takes the lowest free tag when it is first presented and the tag table keeps
+its class and requester id. The port shows one read and one write request at
+a time and moves to the next waiting class at each grant, or after eight
+cycles without one, so classes are served in turn whatever the phase of the
+top's grants. The registered grant frees the class's holding register and
+removes the tag from the port at once. Read beats and write responses are
+steered by tag; a read tag frees on ``mrs_last``, a write tag on its response.
+On abort nothing more is presented; held requests are dropped eight cycles
+into the abort, and grants that arrive before then are followed to their
+last beat. The top grants at most two cycles after it samples the port, well
+inside those eight.
 
 Top
 ---
@@ -196,22 +244,70 @@ Top
 ============  ================================================================
 unit          function
 ============  ================================================================
-mte_xbar      12 sources (eight ``xo_*``, four barrier/root lanes) to eight
-              banks: a four-entry input queue per source beside it, a
-              round-robin arbiter and an output register per bank, credits
-              to each bank
-mte_barrier   the ``bar_*`` input register and four lanes, each drained on
-              its own; root beats share the lanes
-mte_roots     reads ROOT_COUNT words from ROOT_BASE in bursts into its own
-              beat buffer, issuing a read only with room for its whole burst
+mte_xbar      12 sources (eight ``xo_*``, four lanes) to eight banks: a
+              four-entry input queue (X1) per source, a round-robin arbiter
+              and an output register (X2) per bank, with four credits per
+              bank
+mte_barrier   the ``bar_*`` input register and four lanes, each a four-entry
+              queue drained on its own; root beats share the lanes
+mte_roots     reads ROOT_COUNT words from ROOT_BASE into an eight-beat buffer
 mte_arb       round-robin over eight slices and the root fetch for AR, over
-              eight slices for AW/W; request registers (valid, ``mrd_hdr``)
-              and ``spill_any`` beside it; counts of outstanding AR and AW;
-              read data broadcast and write gather
+              eight slices for AW/W; request registers and ``spill_any``
+              beside it; outstanding AR and AW counts; read data broadcast
+              and write gather
 mte_term      in-flight count and the termination rule; drain and DONE
 mte_regs      registers in ``clk``
 mte_apb       APB4 completer in ``pclk``, request/acknowledge to ``mte_regs``
 ============  ================================================================
+
+Run start. Counting from the cycle that START takes effect (cycle 0),
+``ctl_start`` reaches the slices in cycle 1 and their valid bits are clear by
+the end of cycle 3. ``bar_ready`` and the root fetch start in cycle 10 at the
+earliest. Configuration writes reach the slices through two register stages
+and change only on writes.
+
+Crossbar. The X1 queues sit beside the bank arbiters at the centre of the
+strip, since a grant pops the queue head in the same cycle; the wires from the
+slices (up to about 380 um) run register to register into the queue entries.
+The reference path uses six of its seven cycles: X0, X1, X2, the bank's input
+queue, B0, B1 and B2. An assertion in ``mte_xbar`` holds a reference without
+contention to that budget.
+
+Arbiter. Each slice's read and write requests are registered beside the
+arbiter; a granted slice is masked for three cycles, grants are registered,
+and the grant tag is the tag held in the request register. The AXI outputs
+leave from an output register with a skid register behind it, so the
+``m_axi_*ready`` inputs drive only hold multiplexers. Root reads use source 8
+with tag 0, so their beats return in order. The respin hook is the flops
+``u_arb.u_hook.read_request_q[7:0]`` (each slice's registered read valid),
+``u_arb.u_hook.hdr_request_q[7:0]`` (its ``mrd_hdr``) and
+``u_arb.u_hook.spill_any_q``. In b0 a NAND2 and an AND2 per slice go between
+``read_request_q`` and the arbiter's request input. ``hdr_request_q`` has no
+load in a0 and is kept by name through synthesis and layout.
+
+Root fetch. Bursts of at most eight beats stop at 256-byte boundaries, so
+none crosses 4 KB; a read is issued only when the buffered beats, the
+outstanding beats and the new burst fit in the eight-beat buffer. Each beat
+carries a four-bit mask that drops words past ROOT_COUNT.
+
+Stopping a run. On ABORT, an error or DONE the X1 queues drop one reference
+per cycle and still return ``xo_credit``, so the slices' credit counts stay
+exact across runs, and the lanes are flushed. BUSY clears only when no AR or
+AW is outstanding, the arbiter can no longer grant and the X1 queues are
+empty. A barrier beat accepted in the cycle that a run stops by ABORT or an
+error is dropped. ``bar_ready`` closes after four of the eight quiet cycles of
+the termination rule, so no beat is taken after termination is decided.
+
+APB crossing. The core-reset flag in the ``pclk`` domain comes from a second
+reset synchronizer fed by the raw ``rst_n``, so a core reset of any length is
+seen. After a core reset the ``clk`` side accepts a request only after it has
+seen the request low in a settled synchronizer. The ``pclk``-side held fields
+have no reset, so ``presetn`` in mid-access cannot change them while the
+``clk`` side may still read them. After ``presetn`` an access waits two
+cycles for the synchronizers.
+
+Wide data registers (queue entries, request payloads, the root buffer and
+the read broadcast) have no reset; their valid bits do.
 
 Wrappers
 --------
