@@ -1,0 +1,66 @@
+// Four-entry input queue of the bank, returning a credit for every entry freed.
+module mte_bank_inq (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        push,
+  input  logic [47:3] push_ref,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [47:3] head_ref,
+  output logic        credit
+);
+
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  count;
+  logic [47:3] entry [4];
+
+  // ENTRIES
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic        load;
+    logic        entry_clk;
+    logic [47:3] value;
+
+    assign load = push && write_pointer == 2'(index);
+
+    mte_clk_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_ref;
+    end
+
+    assign entry[index] = value;
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      credit        <= 1'b0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 2'd1;
+      if (pop)
+        read_pointer <= read_pointer + 2'd1;
+      count  <= count + 3'(push) - 3'(pop);
+      credit <= pop;
+    end
+  end
+
+  assign head_valid = count != 3'd0;
+  assign head_ref   = entry[read_pointer];
+
+  // ASSERTIONS
+  // The top sends only with a credit, so a full queue never takes a push.
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+
+endmodule
