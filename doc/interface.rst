@@ -303,7 +303,10 @@ Slice ports (``mte_slice``)
 
 All ports are on the south edge and every one is registered inside the slice
 (an input enters a flop, an output leaves a flop). ``clk`` and the top's
-synchronized ``rst_n`` are shared by all slices.
+synchronized ``rst_n`` are shared by all slices. ``rst_n`` enters a flop too,
+so the slice leaves reset one cycle after its ``rst_n`` rises and its inputs
+are taken from the second cycle after the rise. The top sends nothing to the
+slices that early, since every transfer starts from an APB access.
 
 Control and status
 

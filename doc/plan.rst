@@ -121,38 +121,62 @@ Test-and-set bank (``mte_bank``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank owns the bitmap cache: 256 lines of 128 bits in the 256x128 data
-SRAM, direct mapped on ``ref[20:13]``, with the tag ``ref[47:21]`` in the
-256x32 tag SRAM and the valid and dirty bits in flops. The bitmap bit of a
-reference is ``ref[9:3]``; its memory line is
-``BITMAP_BASE + 16 * ((ref - HEAP_BASE) >> 10)``.
+SRAM, direct mapped on ``ref[20:13]``. The tag SRAM word holds ``ref[47:21]``
+in bits 26:0 and ``ref[12:10]`` in bits 29:27, so a victim's memory address
+needs no other storage. Valid and dirty bits are flops in eight clock-gated
+groups of 32. The bitmap bit of a reference is ``ref[9:3]``. A line's memory
+address is ``16 * (line_base + ref[47:10])`` with
+``line_base = BITMAP_BASE[47:4] - 8 * HEAP_BASE[47:13]``, registered once.
 
 ============  ================================================================
 stage         work
 ============  ================================================================
-input queue   four entries, filled from ``bi_*``; a reference leaves it for
-              B0 only when a stack push and a miss-queue slot are reserved
-              for it and for every reference in B0 to B2
-B0            index and tag formed; SRAM read issued; the line compared with
-              the references in B1 and B2, the write buffer and the pending
-              misses (by index); match flags registered
+input queue   four entries from ``bi_*``; a reference leaves for B0 only
+              while ``stk_push_ok`` is 1 and fewer than eight references are
+              in B0 to B2 or parked
+B0            index and tag formed, SRAM read issued; the index compared with
+              the busy miss slots, with B1 and with B2; match flags registered
 B1            SRAM data (218 ps after the edge, 10% derated); tag compare;
-              word = SRAM data OR set bits of matching B1/B2 references OR
-              matching write-buffer line; bit test
-B2            a clear bit is set: the write buffer merges the line, the
-              reference is pushed; ``bank_tested`` pulses, and
+              word = SRAM data OR B2's set bit when B2 holds the same index;
+              bit test
+B2            a clear bit is set and the merged line is written back to the
+              data SRAM; the reference is pushed; ``bank_tested`` pulses, and
               ``bank_marked`` if the bit was clear
 ============  ================================================================
 
-Only address compares happen before B1, so B1 holds an OR and a bit select
-after the SRAM read (after Kayaalp et al., the comparison circuitry of the
-rename logic, Fig. 1). The SRAMs are single-port: a write (write-buffer
-drain, line fill) takes the cycle and no test enters B0 in it. A miss parks
-the reference in the miss queue; the first miss to an index requests the
-line, and later references to a pending index wait on that request whatever
-their tag. A dirty victim leaves with its write-buffer entry merged, which is
-retired before the fill. A pending index is released only when both the fill
-and the victim's write response have arrived. ``start`` clears the valid
-bits; ``drain`` writes back every dirty line.
+There is no write buffer. A test that sets a bit writes the line in B2, so the
+only set bit not yet in the SRAM is the one in B2, and B1 holds only an OR and
+a bit select after the SRAM read (after Kayaalp et al., the comparison
+circuitry of the rename logic, Fig. 1). The SRAM port serves, in order, the
+B2 write, a waiting fill and the B0 read. B0 holds its reference while the
+port is taken; B1 and B2 never stall. A test that sets a bit therefore costs
+two cycles and one that finds the bit set one cycle, against about 0.03 marks
+per cycle per bank at the throughput target.
+
+Forwarding is by index, not by line: if both references hit they hold the
+same line, and if B1 misses, B2's bit belongs to the victim and is merged
+into its write-back. A miss allocates one of four miss slots at the end of B2.
+The victim's data come from the missing reference's own read plus forwarding.
+The slot holds the index pending until the fill is written and the victim's
+write response is back, so a read never overtakes the write-back of its line
+and at most one request per index is in flight. A reference to a pending
+index parks in the eight-entry miss queue, whatever its tag. The reference
+that allocated a slot retries first and its slot stays held until it has,
+since two lines of one index could otherwise evict each other's fresh fill in
+turn.
+
+``start`` clears the valid bits. ``drain`` passes a flush of every index
+through the pipeline; a dirty line takes a write-only slot and its index
+stays pending until the write response arrives. ``bank_drained`` follows the
+last response. On abort the bank clears every slot and withdraws what it
+presents; read and write ids carry a two-bit epoch that advances at each
+abort, so late responses from before it are dropped even after ``start``.
+The slice's ``sts_idle`` includes the memory interface's idle, so outstanding
+traffic is still covered.
+
+The valid and dirty groups use their clock gate to select the group, so they
+behave as in RTL only with ``test_mode`` at 0; scan capture with the clock
+gates open loads every group.
 
 Mark stack (``mte_stack``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
