@@ -332,7 +332,7 @@ sts_idle        out   1      no reference, object, read or write in the slice
 sts_drained     out   1      a drain since the last start has finished: no
                              dirty line, no outstanding write
 sts_spilling    out   1      from a memory spill's request to its last write
-                             response
+                             response, or to ``ctl_abort``
 sts_spill_seen  out   1      revision a0: tied low
 sts_error       out   1      sticky until start: spill area overflow or an
                              error response to one of this slice's requests
@@ -343,7 +343,12 @@ sts_dropped     out   3      words dropped by this slice's extractor this cycle
 
 ``sts_idle`` and ``sts_tested`` have the same latency from the bank, so a
 test that pushes an object is never seen as a completed test of an idle
-slice.
+slice. A configuration write takes effect within three cycles of the cycle
+it is taken, and ``ctl_start`` must follow the last configuration write by
+at least four cycles; at the top an APB access and START are always further
+apart than that. ``sts_spilling`` falls with ``ctl_abort`` even while spill
+writes are still outstanding, since an aborted run issues no header read that
+it could hold back.
 
 Memory requests
 
