@@ -1,0 +1,1044 @@
+`timescale 1ns / 1ps
+
+module mte_top_tb;
+  import mte_tb_pkg::*;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int EITHER = 2;
+  localparam int IMAGE_DEPTH = 65536;
+  localparam int LINE_DEPTH = 8192;
+  localparam int BEAT_DEPTH = 1024;
+
+  // CLOCKS AND RESETS
+  // pclk runs 0.3% off 10 ns so that its phase to clk drifts over a run.
+  real         clk_period = 1.0;
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
+  logic [63:0] cycle = 0;
+  longint      watchdog_cycles = 200000;
+
+  // Every delay is a constant, which keeps the simulator's scheduling lean: a
+  // half period other than 0.5 ns is built from fixed steps down to 1 ps.
+  initial begin
+    int half_ps;
+    if ($value$plusargs("period_ns=%f", clk_period)) $display("clk period %0.3f ns", clk_period);
+    half_ps = int'(clk_period * 500.0);
+    if (half_ps == 500) begin
+      forever #0.5 clk = ~clk;
+    end else begin
+      forever begin
+        repeat (half_ps / 500) #0.5;
+        repeat ((half_ps % 500) / 100) #0.1;
+        repeat ((half_ps % 100) / 10) #0.01;
+        repeat (half_ps % 10) #0.001;
+        clk = ~clk;
+      end
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever #5.015 pclk = ~pclk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > 64'(watchdog_cycles)) bench_fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+  end
+
+  // DESIGN
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [16:0]  scan_in = '0;
+  logic [16:0]  scan_out;
+  logic         psel, penable, pwrite;
+  logic [11:0]  paddr;
+  logic [31:0]  pwdata;
+  logic [3:0]   pstrb;
+  logic [2:0]   pprot;
+  logic [31:0]  prdata;
+  logic         pready, pslverr, irq;
+  logic         m_axi_arvalid, m_axi_arready;
+  logic [8:0]   m_axi_arid;
+  logic [47:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic         m_axi_rvalid, m_axi_rready;
+  logic [8:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_awvalid, m_axi_awready;
+  logic [8:0]   m_axi_awid;
+  logic [47:0]  m_axi_awaddr;
+  logic         m_axi_wvalid, m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid, m_axi_bready;
+  logic [8:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         bar_valid, bar_ready;
+  logic [191:0] bar_ref;
+
+  mte_top dut (
+    .clk,
+    .rst_n,
+    .pclk,
+    .presetn,
+    .scan_en,
+    .test_mode,
+    .scan_in,
+    .scan_out,
+    .psel,
+    .penable,
+    .pwrite,
+    .paddr,
+    .pwdata,
+    .pstrb,
+    .pprot,
+    .prdata,
+    .pready,
+    .pslverr,
+    .irq,
+    .m_axi_arvalid,
+    .m_axi_arready,
+    .m_axi_arid,
+    .m_axi_araddr,
+    .m_axi_arlen,
+    .m_axi_rvalid,
+    .m_axi_rready,
+    .m_axi_rid,
+    .m_axi_rdata,
+    .m_axi_rresp,
+    .m_axi_rlast,
+    .m_axi_awvalid,
+    .m_axi_awready,
+    .m_axi_awid,
+    .m_axi_awaddr,
+    .m_axi_wvalid,
+    .m_axi_wready,
+    .m_axi_wdata,
+    .m_axi_wstrb,
+    .m_axi_wlast,
+    .m_axi_bvalid,
+    .m_axi_bready,
+    .m_axi_bid,
+    .m_axi_bresp,
+    .bar_valid,
+    .bar_ready,
+    .bar_ref
+  );
+
+  // BENCH MODELS
+  logic [47:0] check_bitmap_base = '0;
+  logic [47:0] check_bitmap_end = '0;
+  logic [47:0] check_spill_base = '0;
+  logic [31:0] check_spill_size = '0;
+  logic        quiet = 1'b0;
+  logic        barrier_closed = 1'b0;
+
+  mte_top_tb_memory memory (
+    .clk,
+    .rst_n,
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp)
+  );
+
+  mte_top_tb_axi_checker axi_check (
+    .clk,
+    .rst_n,
+    .arvalid     (m_axi_arvalid),
+    .arready     (m_axi_arready),
+    .arid        (m_axi_arid),
+    .araddr      (m_axi_araddr),
+    .arlen       (m_axi_arlen),
+    .rvalid      (m_axi_rvalid),
+    .rready      (m_axi_rready),
+    .rid         (m_axi_rid),
+    .rlast       (m_axi_rlast),
+    .awvalid     (m_axi_awvalid),
+    .awready     (m_axi_awready),
+    .awid        (m_axi_awid),
+    .awaddr      (m_axi_awaddr),
+    .wvalid      (m_axi_wvalid),
+    .wready      (m_axi_wready),
+    .wdata       (m_axi_wdata),
+    .wstrb       (m_axi_wstrb),
+    .wlast       (m_axi_wlast),
+    .bvalid      (m_axi_bvalid),
+    .bready      (m_axi_bready),
+    .bid         (m_axi_bid),
+    .bar_ready,
+    .bitmap_base (check_bitmap_base),
+    .bitmap_end  (check_bitmap_end),
+    .spill_base  (check_spill_base),
+    .spill_size  (check_spill_size),
+    .quiet
+  );
+
+  mte_top_tb_barrier barrier (
+    .clk,
+    .bar_valid,
+    .bar_ready,
+    .bar_ref,
+    .closed (barrier_closed)
+  );
+
+  mte_top_tb_apb apb (
+    .pclk,
+    .presetn,
+    .psel,
+    .penable,
+    .pwrite,
+    .paddr,
+    .pwdata,
+    .pstrb,
+    .pprot,
+    .prdata,
+    .pready,
+    .pslverr
+  );
+
+  // PORT CHECKS
+  bit reset_done = 0;
+  bit irq_must_be_low = 0;
+
+  always @(posedge clk) begin
+    if (reset_done && scan_out !== 17'h0) bench_fail($sformatf("scan_out 0x%05h while scan_en is 0", scan_out));
+  end
+
+  always @(posedge pclk) begin
+    if (irq_must_be_low && presetn && irq !== 1'b0) bench_fail("irq high with IRQ_EN 0");
+  end
+
+  // CASE DATA
+  logic [63:0]  cfg [0:31];
+  logic [111:0] image [0:IMAGE_DEPTH-1];
+  logic [179:0] expected_words [0:LINE_DEPTH-1];
+  logic [207:0] beat_words [0:BEAT_DEPTH-1];
+  logic [127:0] expected_line [logic [47:0]];
+  bit           single_fill [logic [47:0]];
+
+  string       case_name;
+  logic [47:0] heap_base, heap_limit, bitmap_base, type_base, root_base, spill_base;
+  logic [31:0] root_count, spill_size, ctx_limit;
+  int unsigned expected_marked, expected_dropped;
+  int          image_count, line_count, beat_count, pre_start_count, bitmap_line_count;
+  int unsigned case_read_latency, case_write_latency;
+
+  // run state
+  bit          run_irq_en = 0;
+  longint      run_start_cycle = 0;
+  longint      done_seen_cycle = 0;
+  longint      last_busy_cycle = 0;
+  logic [31:0] status_seen = '0;
+  logic [31:0] final_status = '0;
+  logic [31:0] read_marked, read_dropped, read_cycles;
+
+  function automatic string hex48(logic [47:0] value);
+    return $sformatf("0x%012h", value);
+  endfunction
+
+  task automatic serve_load_case(input string name);
+    logic [47:0] address;
+    case_name = name;
+    for (int i = 0; i < 32; i++) cfg[i] = '0;
+    $readmemh({"tests/cases/", name, ".cfg"}, cfg);
+    heap_base = cfg[0][47:0];
+    heap_limit = cfg[1][47:0];
+    bitmap_base = cfg[2][47:0];
+    type_base = cfg[3][47:0];
+    root_base = cfg[4][47:0];
+    root_count = cfg[5][31:0];
+    spill_base = cfg[6][47:0];
+    spill_size = cfg[7][31:0];
+    ctx_limit = cfg[8][31:0];
+    expected_marked = cfg[9][31:0];
+    expected_dropped = cfg[10][31:0];
+    image_count = int'(cfg[11]);
+    line_count = int'(cfg[12]);
+    beat_count = int'(cfg[13]);
+    pre_start_count = int'(cfg[14]);
+    case_read_latency = (cfg[15] == 0) ? 200 : int'(cfg[15]);
+    case_write_latency = (cfg[16] == 0) ? 200 : int'(cfg[16]);
+    bitmap_line_count = int'(cfg[18]);
+    if (heap_limit <= heap_base || bitmap_line_count == 0)
+      bench_fail($sformatf("case %s: configuration file missing or empty", name));
+    if (image_count > IMAGE_DEPTH || line_count > LINE_DEPTH || beat_count > BEAT_DEPTH)
+      bench_fail($sformatf("case %s does not fit the bench's arrays", name));
+    if (image_count > 0) $readmemh({"tests/cases/", name, ".img"}, image);
+    if (line_count > 0) $readmemh({"tests/cases/", name, ".exp"}, expected_words);
+    if (beat_count > 0) $readmemh({"tests/cases/", name, ".bar"}, beat_words);
+
+    memory.clear();
+    for (int i = 0; i < image_count; i++) memory.write_word(image[i][111:64], image[i][63:0]);
+    expected_line.delete();
+    single_fill.delete();
+    for (int i = 0; i < line_count; i++) begin
+      address = expected_words[i][175:128];
+      expected_line[address] = expected_words[i][127:0];
+      if (expected_words[i][176]) single_fill[address] = 1;
+    end
+    memory.read_latency = case_read_latency;
+    memory.write_latency = case_write_latency;
+    check_bitmap_base = {bitmap_base[47:4], 4'h0};
+    check_bitmap_end = {bitmap_base[47:4], 4'h0} + 48'(16 * bitmap_line_count);
+    check_spill_base = {spill_base[47:4], 4'h0};
+    check_spill_size = {spill_size[31:4], 4'h0};
+    $display("CASE %s: %0d words, %0d objects expected marked, %0d dropped, %0d barrier beats",
+             name, image_count, expected_marked, expected_dropped, beat_count);
+  endtask
+
+  task automatic serve_clear_bitmap();
+    for (int i = 0; i < bitmap_line_count; i++) memory.write_line(check_bitmap_base + 48'(16 * i), '0);
+  endtask
+
+  task automatic serve_program_case(input int ctx_override = 0, input bit read_back = 0);
+    logic [31:0] values [CONFIG_COUNT];
+    values = '{heap_base[31:0], {16'h0, heap_base[47:32]}, heap_limit[31:0], {16'h0, heap_limit[47:32]},
+               bitmap_base[31:0], {16'h0, bitmap_base[47:32]}, type_base[31:0], {16'h0, type_base[47:32]},
+               root_base[31:0], {16'h0, root_base[47:32]}, root_count, spill_base[31:0],
+               {16'h0, spill_base[47:32]}, spill_size, (ctx_override != 0) ? 32'(ctx_override) : ctx_limit};
+    for (int i = 0; i < CONFIG_COUNT; i++) apb.write(CONFIG_ADDRESS[i], values[i]);
+    if (read_back) begin
+      for (int i = 0; i < CONFIG_COUNT; i++)
+        apb.expect_value(CONFIG_ADDRESS[i], values[i] & CONFIG_MASK[i], "configuration read-back");
+    end
+  endtask
+
+  task automatic serve_expect_config(input string what, input int ctx_override = 0);
+    logic [31:0] values [CONFIG_COUNT];
+    values = '{heap_base[31:0], {16'h0, heap_base[47:32]}, heap_limit[31:0], {16'h0, heap_limit[47:32]},
+               bitmap_base[31:0], {16'h0, bitmap_base[47:32]}, type_base[31:0], {16'h0, type_base[47:32]},
+               root_base[31:0], {16'h0, root_base[47:32]}, root_count, spill_base[31:0],
+               {16'h0, spill_base[47:32]}, spill_size, (ctx_override != 0) ? 32'(ctx_override) : ctx_limit};
+    for (int i = 0; i < CONFIG_COUNT; i++) apb.expect_value(CONFIG_ADDRESS[i], values[i] & CONFIG_MASK[i], what);
+  endtask
+
+  task automatic serve_expect_reset_values(input string what);
+    apb.expect_value(CTRL, 32'h0, what);
+    apb.expect_value(STATUS, 32'h0, what);
+    for (int i = 0; i < CONFIG_COUNT; i++)
+      apb.expect_value(CONFIG_ADDRESS[i], (CONFIG_ADDRESS[i] == CTX_LIMIT) ? 32'd16 : 32'h0, what);
+    apb.expect_value(MARKED, 32'h0, what);
+    apb.expect_value(CYCLES, 32'h0, what);
+    apb.expect_value(DROPPED, 32'h0, what);
+  endtask
+
+  task automatic serve_offer_beats(input int first, input int count);
+    for (int i = first; i < first + count; i++) barrier.push(beat_words[i][207:192], beat_words[i][191:0]);
+  endtask
+
+  task automatic serve_wait_barrier_taken(input longint limit);
+    longint start;
+    start = cycle;
+    while (barrier.pending() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) bench_fail($sformatf("%0d barrier beats not taken after %0d cycles", barrier.pending(), limit));
+    end
+  endtask
+
+  // RUN CONTROL
+  task automatic serve_start_run(input bit drain, input bit irq_en);
+    axi_check.new_run();
+    quiet = 1'b0;
+    barrier_closed = 1'b0;
+    status_seen = '0;
+    run_irq_en = irq_en;
+    irq_must_be_low = 0;
+    run_start_cycle = cycle;
+    apb.write(CTRL, CTRL_START | (drain ? CTRL_DRAIN : 32'h0) | (irq_en ? CTRL_IRQ_EN : 32'h0));
+    if (!irq_en) begin
+      serve_expect_irq(1'b0, "after START with IRQ_EN 0");
+      irq_must_be_low = 1;
+    end
+  endtask
+
+  // Poll STATUS until DONE or ERROR; irq must not be high before either is set.
+  task automatic serve_wait_end(input longint limit, input int poll_gap = 8);
+    logic [31:0] status;
+    logic        irq_before;
+    longint      start;
+    longint      read_start;
+    int          polls;
+    polls = 0;
+    start = cycle;
+    last_busy_cycle = run_start_cycle;
+    forever begin
+      irq_before = irq;
+      read_start = cycle;
+      apb.read(STATUS, status);
+      status_seen |= status;
+      if ((status & (STATUS_DONE | STATUS_ERROR)) != 0) break;
+      last_busy_cycle = read_start;
+      // the first poll may still see the last run's irq on its way down
+      if (irq_before === 1'b1 && polls > 0) bench_fail($sformatf("irq high while STATUS reads 0x%03h", status));
+      polls++;
+      if (cycle - start > limit)
+        bench_fail($sformatf("watchdog: case %s not done after %0d cycles (STATUS 0x%03h)", case_name, limit, status));
+      repeat (poll_gap) @(posedge pclk);
+    end
+    done_seen_cycle = cycle;
+    barrier_closed = 1'b1;
+
+    // BUSY stays until no AR or AW is outstanding
+    while ((status & STATUS_BUSY) != 0) begin
+      apb.read(STATUS, status);
+      status_seen |= status;
+      if (cycle - done_seen_cycle > 100000) bench_fail("BUSY still set 100000 cycles after the run ended");
+    end
+    if (memory.outstanding() != 0)
+      bench_fail($sformatf("BUSY clear with %0d AXI transactions outstanding", memory.outstanding()));
+    quiet = 1'b1;
+    final_status = status;
+    if (run_irq_en) serve_expect_irq(1'b1, "after the run ended");
+  endtask
+
+  task automatic serve_expect_irq(input logic level, input string what);
+    int waited;
+    waited = 0;
+    while (irq !== level) begin
+      @(posedge pclk);
+      waited++;
+      if (waited > 12) bench_fail($sformatf("irq not %b %s", level, what));
+    end
+  endtask
+
+  task automatic serve_clear_done();
+    logic [31:0] status;
+    apb.write(STATUS, STATUS_DONE);
+    apb.read(STATUS, status);
+    if ((status & STATUS_DONE) != 0) bench_fail("DONE still set after writing 1 to it");
+    serve_expect_irq(1'b0, "after DONE was cleared");
+  endtask
+
+  function automatic void describe_line(logic [47:0] address, logic [127:0] got, logic [127:0] want);
+    logic [47:0] first_word;
+    first_word = {heap_base[47:13], 13'h0} + 48'(64 * ((address - check_bitmap_base) >> 4) * 16);
+    $display("  bitmap line %s (heap %s): read %032h expected %032h", hex48(address), hex48(first_word), got, want);
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      if (want[bit_index] && !got[bit_index])
+        $display("    object %s not marked", hex48(first_word + 48'(8 * bit_index)));
+      if (!want[bit_index] && got[bit_index])
+        $display("    word %s marked but unreachable", hex48(first_word + 48'(8 * bit_index)));
+    end
+  endfunction
+
+  // After DONE: STATUS, counters, the bitmap in memory and the fills per line.
+  task automatic serve_check_results(input bit clear = 1);
+    logic [31:0]  status;
+    logic [47:0]  address;
+    logic [127:0] got, want;
+    int           wrong_lines;
+    longint       upper, lower;
+
+    apb.read(STATUS, status);
+    if ((status & (STATUS_DONE | STATUS_ERROR | STATUS_READ_ERROR | STATUS_WRITE_ERROR | STATUS_OVERFLOW | STATUS_BUSY))
+        != STATUS_DONE)
+      bench_fail($sformatf("case %s: STATUS 0x%03h after the run, expected DONE alone", case_name, status));
+    if ((status & (STATUS_SPILL_ACTIVE | STATUS_SPILL_SEEN)) != 0 || (status & ~STATUS_DEFINED) != 0)
+      bench_fail($sformatf("case %s: STATUS 0x%08h has spill or undefined bits after the run", case_name, status));
+    if ((status_seen & STATUS_SPILL_SEEN) != 0) bench_fail("STATUS.SPILL_SEEN read 1 in revision a0");
+
+    apb.read(MARKED, read_marked);
+    apb.read(DROPPED, read_dropped);
+    apb.read(CYCLES, read_cycles);
+    $display("RUN %s: MARKED %0d DROPPED %0d CYCLES %0d; AR %0d AW %0d spill writes %0d reads %0d",
+             case_name, read_marked, read_dropped, read_cycles, axi_check.ar_count, axi_check.aw_count,
+             axi_check.spill_writes, axi_check.spill_reads);
+    if (read_marked != expected_marked)
+      bench_fail($sformatf("case %s: MARKED %0d, the model marks %0d", case_name, read_marked, expected_marked));
+    if (read_dropped != expected_dropped)
+      bench_fail($sformatf("case %s: DROPPED %0d, the model drops %0d", case_name, read_dropped, expected_dropped));
+
+    // START takes effect after the APB write; DONE is set before the read that saw it
+    upper = done_seen_cycle - run_start_cycle;
+    lower = last_busy_cycle - run_start_cycle - 60;
+    if (longint'(read_cycles) > upper || longint'(read_cycles) < lower)
+      bench_fail($sformatf("case %s: CYCLES %0d outside the %0d to %0d cycles the bench saw", case_name,
+                           read_cycles, lower, upper));
+
+    wrong_lines = 0;
+    for (int i = 0; i < bitmap_line_count; i++) begin
+      address = check_bitmap_base + 48'(16 * i);
+      got = memory.read_line(address);
+      want = expected_line.exists(address) ? expected_line[address] : '0;
+      if (got !== want) begin
+        wrong_lines++;
+        if (wrong_lines <= 4) describe_line(address, got, want);
+      end
+    end
+    if (wrong_lines > 0)
+      bench_fail($sformatf("case %s: %0d bitmap lines differ from the model", case_name, wrong_lines));
+
+    // one fill for a line whose cache index no other line of the run uses (DR-1)
+    foreach (single_fill[line_address]) begin
+      if (axi_check.fill_count(line_address) > 1)
+        bench_fail($sformatf("case %s: bitmap line %s filled %0d times", case_name, hex48(line_address),
+                             axi_check.fill_count(line_address)));
+    end
+    if (clear) serve_clear_done();
+  endtask
+
+
+  // COMMAND SERVER
+  // The steps above run in this one process, so that the simulator builds
+  // each of them once rather than at every call in the tests below.
+  typedef enum int {
+    LOAD_CASE, CLEAR_BITMAP, PROGRAM_CASE, EXPECT_CONFIG, EXPECT_RESET_VALUES, OFFER_BEATS,
+    WAIT_BARRIER_TAKEN, START_RUN, WAIT_END, EXPECT_IRQ, CLEAR_DONE, CHECK_RESULTS
+  } command_t;
+
+  command_t command_kind;
+  bit       command_pending = 0;
+  string    command_text = "";
+  longint   command_first = 0;
+  longint   command_second = 0;
+
+  initial begin
+    forever begin
+      wait (command_pending);
+      case (command_kind)
+        LOAD_CASE:           serve_load_case(command_text);
+        CLEAR_BITMAP:        serve_clear_bitmap();
+        PROGRAM_CASE:        serve_program_case(int'(command_first), command_second[0]);
+        EXPECT_CONFIG:       serve_expect_config(command_text, int'(command_first));
+        EXPECT_RESET_VALUES: serve_expect_reset_values(command_text);
+        OFFER_BEATS:         serve_offer_beats(int'(command_first), int'(command_second));
+        WAIT_BARRIER_TAKEN:  serve_wait_barrier_taken(command_first);
+        START_RUN:           serve_start_run(command_first[0], command_second[0]);
+        WAIT_END:            serve_wait_end(command_first, int'(command_second));
+        EXPECT_IRQ:          serve_expect_irq(command_first[0], command_text);
+        CLEAR_DONE:          serve_clear_done();
+        CHECK_RESULTS:       serve_check_results(command_first[0]);
+        default:             bench_fail("unknown bench command");
+      endcase
+      command_pending = 0;
+    end
+  end
+
+  task automatic command(input command_t kind, input string text = "", input longint first = 0,
+                         input longint second = 0);
+    command_kind = kind;
+    command_text = text;
+    command_first = first;
+    command_second = second;
+    command_pending = 1;
+    wait (!command_pending);
+  endtask
+
+  task automatic load_case(input string name);
+    command(LOAD_CASE, name);
+  endtask
+
+  task automatic clear_bitmap();
+    command(CLEAR_BITMAP);
+  endtask
+
+  task automatic program_case(input int ctx_override = 0, input bit read_back = 0);
+    command(PROGRAM_CASE, "", longint'(ctx_override), longint'(read_back));
+  endtask
+
+  task automatic expect_config(input string what, input int ctx_override = 0);
+    command(EXPECT_CONFIG, what, longint'(ctx_override));
+  endtask
+
+  task automatic expect_reset_values(input string what);
+    command(EXPECT_RESET_VALUES, what);
+  endtask
+
+  task automatic offer_beats(input int first, input int count);
+    command(OFFER_BEATS, "", longint'(first), longint'(count));
+  endtask
+
+  task automatic wait_barrier_taken(input longint limit);
+    command(WAIT_BARRIER_TAKEN, "", limit);
+  endtask
+
+  task automatic start_run(input bit drain, input bit irq_en);
+    command(START_RUN, "", longint'(drain), longint'(irq_en));
+  endtask
+
+  task automatic wait_end(input longint limit, input int poll_gap = 8);
+    command(WAIT_END, "", limit, longint'(poll_gap));
+  endtask
+
+  task automatic expect_irq(input logic level, input string what);
+    command(EXPECT_IRQ, what, longint'(level));
+  endtask
+
+  task automatic clear_done();
+    command(CLEAR_DONE);
+  endtask
+
+  task automatic check_results(input bit clear = 1);
+    command(CHECK_RESULTS, "", longint'(clear));
+  endtask
+
+  task automatic run_case(input string name, input int ctx_override = 0, input int poll_gap = 8);
+    load_case(name);
+    program_case(ctx_override);
+    clear_bitmap();
+    if (pre_start_count > 0) begin
+      offer_beats(0, pre_start_count);
+      repeat (300) @(posedge clk);
+    end
+    start_run(beat_count == 0, 1'b1);
+    if (beat_count > 0) begin
+      offer_beats(pre_start_count, beat_count - pre_start_count);
+      wait_barrier_taken(200000);
+      apb.write(CTRL, CTRL_DRAIN | CTRL_IRQ_EN);
+    end
+    wait_end(400000, poll_gap);
+    check_results();
+  endtask
+
+  task automatic reset_core(input int hold);
+    rst_n = 1'b0;
+    quiet = 1'b1;
+    repeat (hold) @(posedge clk);
+    if (hold >= 8) barrier_closed = 1'b1;
+  endtask
+
+  task automatic wait_traffic(input int after);
+    longint start;
+    start = cycle;
+    repeat (after) @(posedge clk);
+    while (memory.outstanding() == 0) begin
+      @(posedge clk);
+      if (cycle - start > 64'(after) + 20000) bench_fail("no memory traffic to reset in");
+    end
+  endtask
+
+  // POWER-UP: both resets, then an access in the first pclk cycle after release
+  task automatic power_up();
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (30) @(posedge clk);
+    repeat (3) @(posedge pclk);
+    reset_done = 1;
+    barrier_closed = 1'b1;
+    quiet = 1'b1;
+    #1.3;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    apb.expect_value(CTX_LIMIT, 32'd16, "first access after power-up");
+  endtask
+
+  // TESTS
+  task automatic test_workload(input string name, input int contexts, input string figure);
+    watchdog_cycles = 600000;
+    run_case(name, contexts, 16);
+    $display("FIGURE %s %0.2f", figure, real'(read_cycles) / real'(read_marked));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] unlisted [4] = '{12'h00C, 12'h03C, 12'h05C, 12'hFFC};
+    logic [31:0] limits_refused [5] = '{32'd0, 32'd7, 32'd17, 32'd24, 32'hFFFF_FFFF};
+
+    watchdog_cycles = 300000;
+    expect_reset_values("reset value");
+    foreach (unlisted[i]) apb.expect_value(unlisted[i], 32'h0, "unlisted address");
+    foreach (unlisted[i]) apb.write(unlisted[i], 32'hFFFF_FFFF);
+    foreach (unlisted[i]) apb.expect_value(unlisted[i], 32'h0, "unlisted address after a write");
+    apb.expect_value(SPILL_SIZE, 32'h0, "SPILL_SIZE after writes of unlisted addresses");
+    apb.expect_value(ROOT_COUNT, 32'h0, "ROOT_COUNT after writes of unlisted addresses");
+
+    // a run with the reset configuration: no roots, nothing to read
+    heap_base = '0;
+    case_name = "empty";
+    check_bitmap_base = '0;
+    check_bitmap_end = '0;
+    check_spill_base = '0;
+    check_spill_size = '0;
+    expected_line.delete();
+    single_fill.delete();
+    bitmap_line_count = 0;
+    expected_marked = 0;
+    expected_dropped = 0;
+    start_run(1'b1, 1'b1);
+    wait_end(20000);
+    check_results();
+    if (axi_check.ar_count != 0 || axi_check.aw_count != 0)
+      bench_fail($sformatf("a run with ROOT_COUNT 0 made %0d reads and %0d writes", axi_check.ar_count, axi_check.aw_count));
+
+    // field widths
+    for (int i = 0; i < CONFIG_COUNT - 1; i++) apb.write(CONFIG_ADDRESS[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < CONFIG_COUNT - 1; i++) apb.expect_value(CONFIG_ADDRESS[i], CONFIG_MASK[i], "all ones written");
+
+    // byte strobes
+    apb.write(ROOT_COUNT, 32'h1122_3344);
+    apb.write(ROOT_COUNT, 32'hAABB_CCDD, OKAY, 4'b0010);
+    apb.expect_value(ROOT_COUNT, 32'h1122_CC44, "strobe 0010");
+    apb.write(ROOT_COUNT, 32'h5566_7788, OKAY, 4'b1001);
+    apb.expect_value(ROOT_COUNT, 32'h5522_CC88, "strobe 1001");
+    apb.write(ROOT_COUNT, 32'h0, OKAY, 4'b0000);
+    apb.expect_value(ROOT_COUNT, 32'h5522_CC88, "strobe 0000");
+    apb.write(ROOT_COUNT, 32'h0);
+
+    // CTX_LIMIT range (DR-9)
+    foreach (limits_refused[i]) begin
+      apb.write(CTX_LIMIT, limits_refused[i], ERROR);
+      apb.expect_value(CTX_LIMIT, 32'd16, "CTX_LIMIT after a refused write");
+    end
+    apb.write(CTX_LIMIT, 32'd8);
+    apb.expect_value(CTX_LIMIT, 32'd8, "CTX_LIMIT 8");
+    apb.write(CTX_LIMIT, 32'd16);
+    apb.expect_value(CTX_LIMIT, 32'd16, "CTX_LIMIT 16");
+
+    // second run with another TYPE_BASE (DR-6); DONE left set for the next START
+    run_case("typebase_a");
+    load_case("typebase_b");
+    program_case(0, 1'b1);
+    clear_bitmap();
+    start_run(1'b1, 1'b1);
+    wait_end(100000);
+    check_results(0);
+
+    // START and configuration while busy (DR-7, DR-9); IRQ_EN 0 for the run
+    load_case("errors");
+    program_case();
+    clear_bitmap();
+    start_run(1'b0, 1'b0);
+    repeat (300) @(posedge clk);
+    apb.read(STATUS, data);
+    if ((data & (STATUS_BUSY | STATUS_DONE)) != STATUS_BUSY)
+      bench_fail($sformatf("STATUS 0x%03h while busy: START must clear DONE and set BUSY", data));
+    apb.write(CTRL, CTRL_START | CTRL_DRAIN | CTRL_ABORT | CTRL_IRQ_EN, ERROR);
+    apb.expect_value(CTRL, 32'h0, "CTRL after START while busy");
+    for (int i = 0; i < CONFIG_COUNT; i++) apb.write(CONFIG_ADDRESS[i], 32'h0000_2000 ^ CONFIG_MASK[i], ERROR);
+    apb.write(CTX_LIMIT, 32'd8, ERROR);
+    expect_config("configuration after writes while busy");
+    apb.read(MARKED, data);
+    if (data > expected_marked) bench_fail($sformatf("MARKED %0d during the run exceeds %0d", data, expected_marked));
+    repeat (500) @(posedge clk);
+    apb.read(STATUS, data);
+    if ((data & (STATUS_BUSY | STATUS_DONE | STATUS_ERROR)) != STATUS_BUSY)
+      bench_fail($sformatf("STATUS 0x%03h: the run without DRAIN ended", data));
+    apb.write(CTRL, CTRL_DRAIN);
+    wait_end(100000);
+    check_results(0);
+
+    // IRQ follows DONE once enabled; writing 0 to STATUS clears nothing
+    apb.write(STATUS, 32'h0);
+    apb.read(STATUS, data);
+    if ((data & STATUS_DONE) == 0) bench_fail("writing 0 to STATUS cleared DONE");
+    irq_must_be_low = 0;
+    apb.write(CTRL, CTRL_IRQ_EN);
+    expect_irq(1'b1, "after IRQ_EN was set with DONE");
+    clear_done();
+  endtask
+
+  // Resets alone and together in mid-traffic, with accesses around them.
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    bit          error;
+    real         offset;
+
+    watchdog_cycles = 400000;
+
+    // rst_n alone, an access in flight
+    load_case("resets");
+    program_case(0, 1'b1);
+    clear_bitmap();
+    start_run(1'b1, 1'b1);
+    wait_traffic(800);
+    fork
+      apb.access(1'b0, MARKED, 32'h0, 4'h0, data, error);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #0.2;
+        reset_core(0);
+      end
+    join
+    if (!error || data !== 32'h0)
+      bench_fail($sformatf("read in flight at rst_n: PSLVERR %b PRDATA 0x%08h, expected PSLVERR and 0", error, data));
+    irq_must_be_low = 0;
+    reset_core(20);
+    apb.read(HEAP_BASE_LO, data, ERROR);
+    apb.write(HEAP_BASE_LO, 32'h1234_6000, ERROR);
+
+    // rst_n released, a write in the first pclk cycle after
+    @(posedge pclk);
+    #3.3;
+    rst_n = 1'b1;
+    apb.write(HEAP_LIMIT_LO, 32'hABCD_E000, EITHER);
+    error = apb.last_error;
+    repeat (6) @(posedge pclk);
+    apb.expect_value(HEAP_LIMIT_LO, error ? 32'h0 : 32'hABCD_E000, "write in the first cycle after rst_n");
+    apb.write(HEAP_LIMIT_LO, 32'h0);
+    expect_reset_values("after rst_n alone");
+    $display("rst_n alone: the write in the first cycle after release %s", error ? "got PSLVERR" : "took effect");
+
+    // presetn alone during a CTRL write while busy: the run, the first after
+    // rst_n, goes on
+    load_case("resets");
+    program_case();
+    clear_bitmap();
+    start_run(1'b1, 1'b1);
+    wait_traffic(800);
+    fork
+      apb.access(1'b1, CTRL, CTRL_DRAIN, 4'hF, data, error);
+      begin
+        @(posedge pclk);
+        #14.0;
+        presetn = 1'b0;
+      end
+    join
+    repeat (3) @(posedge pclk);
+    #2.1;
+    presetn = 1'b1;
+    apb.read(CTRL, data);
+    if (data != (CTRL_DRAIN | CTRL_IRQ_EN) && data != CTRL_DRAIN)
+      bench_fail($sformatf("CTRL 0x%02h after presetn in a write: neither the old nor the new value", data));
+    run_irq_en = (data & CTRL_IRQ_EN) != 0;
+    irq_must_be_low = !run_irq_en;
+    expect_config("configuration after presetn alone");
+    wait_end(100000);
+    check_results();
+    irq_must_be_low = 0;
+
+    // presetn alone at every phase of a write: old or new value, never part
+    old_value = 32'h5555_4000;
+    apb.write(HEAP_BASE_LO, old_value);
+    for (int k = 0; k < 12; k++) begin
+      value = (old_value == 32'h5555_4000) ? 32'hAAAA_A000 : 32'h5555_4000;
+      offset = 0.3 + 2.1 * k;
+      fork
+        apb.access(1'b1, HEAP_BASE_LO, value, 4'hF, data, error);
+        begin
+          @(posedge pclk);
+          #0.3;
+          repeat (k) #2.1;
+          presetn = 1'b0;
+        end
+      join
+      repeat (2) @(posedge pclk);
+      #4.4;
+      presetn = 1'b1;
+      apb.read(HEAP_BASE_LO, data);
+      if (data != old_value && data != value)
+        bench_fail($sformatf("HEAP_BASE_LO 0x%08h after presetn %0.1f ns into a write of 0x%08h over 0x%08h",
+                             data, offset, value, old_value));
+      apb.expect_value(HEAP_BASE_HI, {16'h0, heap_base[47:32]}, "neighbour of a write cut by presetn");
+      old_value = data;
+    end
+
+    // both resets in mid-traffic, the first access behaves as after power-up
+    load_case("resets");
+    program_case();
+    clear_bitmap();
+    start_run(1'b1, 1'b1);
+    wait_traffic(600);
+    presetn = 1'b0;
+    reset_core(40);
+    irq_must_be_low = 0;
+    @(posedge pclk);
+    #1.9;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    apb.expect_value(CTX_LIMIT, 32'd16, "first access after both resets");
+    expect_reset_values("after both resets");
+    run_case("resets");
+  endtask
+
+  task automatic test_spill();
+    logic [31:0] data;
+    watchdog_cycles = 300000;
+
+    // spill to memory and fill back
+    run_case("spill_memory", 0, 4);
+    if (axi_check.spill_writes == 0 || axi_check.spill_reads == 0)
+      bench_fail($sformatf("spill_memory: %0d spill writes and %0d reads, expected both", axi_check.spill_writes,
+                           axi_check.spill_reads));
+    if ((status_seen & STATUS_SPILL_ACTIVE) == 0) bench_fail("STATUS.SPILL_ACTIVE never read 1 during a memory spill");
+
+    // spill area overflow stops the run with an error
+    load_case("spill_overflow");
+    program_case();
+    clear_bitmap();
+    start_run(1'b1, 1'b1);
+    wait_end(200000, 4);
+    if ((final_status & (STATUS_ERROR | STATUS_OVERFLOW | STATUS_READ_ERROR | STATUS_WRITE_ERROR))
+        != (STATUS_ERROR | STATUS_OVERFLOW))
+      bench_fail($sformatf("STATUS 0x%03h after a spill area overflow", final_status));
+    if (axi_check.spill_writes == 0) bench_fail("spill_overflow: no spill write before the overflow");
+    repeat (300) @(posedge clk);
+    apb.write(STATUS, STATUS_ERROR);
+    apb.read(STATUS, data);
+    if ((data & STATUS_ERROR) != 0) bench_fail("ERROR still set after writing 1 to it");
+    expect_irq(1'b0, "after ERROR was cleared");
+  endtask
+
+  task automatic test_errors();
+    logic [47:0] object;
+    logic [63:0] root_word;
+    watchdog_cycles = 300000;
+    load_case("errors");
+    program_case();
+
+    // read error response on the root list
+    clear_bitmap();
+    memory.read_error_address = root_base;
+    memory.read_error_resp = RESP_SLVERR;
+    memory.read_error_armed = 1;
+    start_run(1'b1, 1'b1);
+    wait_end(100000);
+    if ((final_status & (STATUS_ERROR | STATUS_READ_ERROR | STATUS_WRITE_ERROR | STATUS_OVERFLOW))
+        != (STATUS_ERROR | STATUS_READ_ERROR))
+      bench_fail($sformatf("STATUS 0x%03h after SLVERR on a root read", final_status));
+    repeat (500) @(posedge clk);
+
+    // write error response on a bitmap write-back
+    clear_bitmap();
+    memory.write_error_resp = RESP_DECERR;
+    memory.write_error_armed = 1;
+    start_run(1'b1, 1'b1);
+    wait_end(100000);
+    if ((final_status & (STATUS_ERROR | STATUS_READ_ERROR | STATUS_WRITE_ERROR | STATUS_OVERFLOW))
+        != (STATUS_ERROR | STATUS_WRITE_ERROR))
+      bench_fail($sformatf("STATUS 0x%03h after DECERR on a write", final_status));
+    repeat (500) @(posedge clk);
+
+    // read error response on an object's header beat in mid-run
+    clear_bitmap();
+    root_word = memory.read_word(root_base + 48'd8);
+    object = root_word[47:0];
+    memory.read_error_address = object;
+    memory.read_error_resp = RESP_DECERR;
+    memory.read_error_armed = 1;
+    start_run(1'b1, 1'b1);
+    wait_end(100000);
+    if ((final_status & (STATUS_ERROR | STATUS_READ_ERROR | STATUS_WRITE_ERROR | STATUS_OVERFLOW))
+        != (STATUS_ERROR | STATUS_READ_ERROR))
+      bench_fail($sformatf("STATUS 0x%03h after DECERR on a header read", final_status));
+    memory.read_error_armed = 0;
+
+    // ABORT with slow responses, START refused until they are in, then a full run
+    memory.read_latency = 1500;
+    memory.read_jitter = 400;
+    clear_bitmap();
+    start_run(1'b1, 1'b1);
+    wait_traffic(700);
+    apb.write(CTRL, CTRL_ABORT | CTRL_IRQ_EN);
+    repeat (20) @(posedge clk);
+    quiet = 1'b1;
+    if (memory.outstanding() == 0) bench_fail("no read outstanding after ABORT: the test is not testing");
+    apb.write(CTRL, CTRL_START | CTRL_DRAIN | CTRL_IRQ_EN, ERROR);
+    begin
+      logic [31:0] data;
+      apb.read(STATUS, data);
+      if (memory.outstanding() > 0 && (data & STATUS_BUSY) == 0)
+        bench_fail("BUSY clear after ABORT with reads outstanding");
+      while ((data & STATUS_BUSY) != 0) apb.read(STATUS, data);
+      if (memory.outstanding() != 0) bench_fail("BUSY clear after ABORT with AXI transactions outstanding");
+      if ((data & (STATUS_ERROR | STATUS_READ_ERROR | STATUS_WRITE_ERROR | STATUS_OVERFLOW)) != 0)
+        bench_fail($sformatf("STATUS 0x%03h after ABORT", data));
+    end
+    barrier_closed = 1'b1;
+    repeat (300) @(posedge clk);
+    memory.read_latency = 200;
+    memory.read_jitter = 0;
+    clear_bitmap();
+    start_run(1'b1, 1'b1);
+    wait_end(100000);
+    check_results();
+  endtask
+
+  task automatic test_barrier();
+    watchdog_cycles = 300000;
+    barrier.gap_percent = 30;
+    run_case("barrier_1");
+
+    // offered right after the first run, while its lines are still cached
+    load_case("barrier_2");
+    offer_beats(0, pre_start_count);
+    repeat (300) @(posedge clk);
+    program_case();
+    clear_bitmap();
+    repeat (300) @(posedge clk);
+    start_run(1'b0, 1'b1);
+    offer_beats(pre_start_count, beat_count - pre_start_count);
+    wait_barrier_taken(100000);
+    apb.write(CTRL, CTRL_DRAIN | CTRL_IRQ_EN);
+    wait_end(100000);
+    check_results();
+  endtask
+
+  task automatic test_random(input int seed);
+    string name;
+    watchdog_cycles = 600000;
+    memory.random_state = 64'h1234_5678_9ABC_DEF1 ^ (64'(seed) << 20);
+    for (int i = 0; i < 1; i++) begin
+      memory.random_state = xorshift(memory.random_state);
+      memory.read_jitter = 32'(memory.random_state[7:0]) % 150;
+      memory.write_jitter = 32'(memory.random_state[15:8]) % 150;
+      memory.arready_percent = 40 + 32'(memory.random_state[23:16]) % 61;
+      memory.awready_percent = 40 + 32'(memory.random_state[31:24]) % 61;
+      memory.wready_percent = 40 + 32'(memory.random_state[39:32]) % 61;
+      barrier.gap_percent = 32'(memory.random_state[47:40]) % 50;
+      name = $sformatf("random_%0d_%0d", seed, i);
+      $display("memory: jitter %0d/%0d ready %0d/%0d/%0d %%, barrier gaps %0d %%", memory.read_jitter,
+               memory.write_jitter, memory.arready_percent, memory.awready_percent, memory.wready_percent,
+               barrier.gap_percent);
+      run_case(name);
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    int    seed;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    $display("test %s seed %0d", test, seed);
+    power_up();
+    case (test)
+      "workload":      test_workload("workload", 16, "cycles_per_object");
+      "workload_ctx8": test_workload("workload", 8, "cycles_per_object_ctx8");
+      "registers":     test_registers();
+      "resets":        test_resets();
+      "spill":         test_spill();
+      "bank":          run_case("bank");
+      "cache":         run_case("cache");
+      "barrier":       test_barrier();
+      "errors":        test_errors();
+      "roots":         run_case("roots");
+      "random":        test_random(seed);
+      default:         bench_fail($sformatf("unknown test %s", test));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
