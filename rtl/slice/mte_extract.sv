@@ -278,7 +278,7 @@ module mte_extract (
   // arrives: nothing is loading D now, and D holds at most one word, which
   // leaves this cycle whether it is sent or dropped.
   assign extract_ok  = !(x1_valid && !x1_header)
-                       && ((d_mask == '0) || ($onehot(d_mask) && (credits != '0)));
+                       && ((d_mask == '0) || (((d_mask & (d_mask - 4'd1)) == '0) && (credits != '0)));
   // Stop clears every register the picks load, so it gates none of them
   assign pick_header = (header_request != '0);
   assign pick_ready  = !pick_header && (ready_request != '0) && extract_ok;
