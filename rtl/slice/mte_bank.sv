@@ -72,6 +72,7 @@ module mte_bank (
   logic         b2_tested;
   logic         b2_write;
   logic         b2_allocate;
+  logic         b2_flush_write;
   logic         b2_fill;
   logic         b2_writeback;
   logic [3:0]   b2_slot;
@@ -100,6 +101,12 @@ module mte_bank (
   logic [31:0]  fill_tag_word;
   logic [127:0] fill_data;
   logic         resource_free;
+  logic         flush_free;
+  logic         flush_busy_any;
+  logic         flush_held;
+  logic         flush_room;
+  logic         flush_ahead;
+  logic         scan_dirty;
   logic         retry_take;
   logic         queue_take;
   logic         flush_take;
@@ -123,7 +130,13 @@ module mte_bank (
   // A slot is taken while its fill or write is outstanding and, after that,
   // until the reference that allocated it has retried.
   assign slot_taken    = slot_busy | slot_held;
-  assign resource_free = slot_taken != 4'hf && !writeback_busy;
+  assign resource_free = slot_taken != 4'hf && !writeback_busy && !flush_held;
+
+  // Tests wait while a drain write-back is allocated or outstanding: a hit
+  // could dirty the line again and a miss could read it before the write
+  // response, and drain write-backs keep no index pending.
+  assign flush_held = flush_busy_any || b2_flush_write;
+  assign flush_room = !writeback_busy && flush_free;
 
   mte_bank_missq u_missq (
     .clk             (clk),
@@ -153,10 +166,12 @@ module mte_bank (
     .lookup_index (b0_ref[20:13]),
     .lookup_valid (line_valid),
     .lookup_dirty (line_dirty),
+    .scan_index   (scan_index),
+    .scan_dirty   (scan_dirty),
     .fill         (fill_write),
     .fill_index   (fill_index),
     .mark_dirty   (b2_write),
-    .mark_clean   (b2_allocate && b2_writeback && !stop),
+    .mark_clean   (((b2_allocate && b2_writeback) || b2_flush_write) && !stop),
     .update_index (b2_ref[20:13]),
     .any_dirty    (any_dirty)
   );
@@ -175,6 +190,9 @@ module mte_bank (
     .allocate_writeback (b2_writeback),
     .victim_line        ({b2_victim[26:0], b2_ref[20:13], b2_victim[29:27]}),
     .victim_data        (b2_line),
+    .allocate_flush     (b2_flush_write && !stop),
+    .flush_free         (flush_free),
+    .flush_busy_any     (flush_busy_any),
     .slot_held          (slot_held),
     .lookup_index       (b0_ref[20:13]),
     .lookup_match       (pending_match),
@@ -219,7 +237,7 @@ module mte_bank (
   // with a miss-queue entry reserved for every test in B0 to B2 or parked.
   assign retry_take = b0_free && !stop && stk_push_ok && retry_ready;
   assign queue_take = b0_free && !stop && stk_push_ok && !retry_ready && queue_valid && !reserved[3];
-  assign flush_take = b0_free && !stop && !retry_take && !queue_take && draining && any_dirty && resource_free;
+  assign flush_take = b0_free && !stop && !retry_take && !queue_take && draining && scan_dirty && flush_room && !flush_ahead;
   assign b0_take    = retry_take || queue_take || flush_take;
   assign queue_pop  = queue_take || (stop && queue_valid);
 
@@ -368,6 +386,7 @@ module mte_bank (
   logic         test_hit;
   logic         test_miss;
   logic         allocate;
+  logic         flush_write;
 
   assign forward   = b1_near && b2_write;
   assign inherit   = b1_near && b2_allocate;
@@ -387,14 +406,17 @@ module mte_bank (
   assign slot_free    = ~slot_taken & ~(b2_allocate ? b2_slot : 4'b0);
   assign slot_choice  = slot_free & -slot_free;
   assign slot_ok      = slot_free != 4'b0;
-  assign writeback_ok = !writeback_busy && !(b2_allocate && b2_writeback);
+  assign writeback_ok = !writeback_busy && !(b2_allocate && b2_writeback) && !b2_flush_write;
   assign allocate_ok  = slot_ok && (!victim_dirty || writeback_ok);
 
-  assign test      = b1_valid && !b1_flush;
-  assign flush     = b1_valid && b1_flush;
-  assign test_hit  = test && !parked && hit;
-  assign test_miss = test && !parked && !hit;
-  assign allocate  = (test_miss && allocate_ok) || (flush && !parked && victim_dirty && slot_ok && writeback_ok);
+  // A flush of a dirty line that no slot holds pending is written back with
+  // a drain write-back id; one that finds no room is taken on a later pass.
+  assign test        = b1_valid && !b1_flush;
+  assign flush       = b1_valid && b1_flush;
+  assign test_hit    = test && !parked && !flush_held && hit;
+  assign test_miss   = test && !parked && !flush_held && !hit;
+  assign allocate    = test_miss && allocate_ok;
+  assign flush_write = flush && !parked && victim_dirty && writeback_ok && flush_free;
 
   // B2
   logic b2_clk;
@@ -413,23 +435,25 @@ module mte_bank (
     b2_fill      <= !b1_flush;
     b2_writeback <= victim_dirty;
     b2_slot      <= slot_choice;
-    b2_wait      <= parked ? wait_slot : allocate_ok ? slot_choice : 4'b0;
-    b2_resource  <= !parked && !allocate_ok;
+    b2_wait      <= parked ? wait_slot : allocate_ok && !flush_held ? slot_choice : 4'b0;
+    b2_resource  <= !parked && !(allocate_ok && !flush_held);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop) begin
-      b2_valid    <= 1'b0;
-      b2_tested   <= 1'b0;
-      b2_write    <= 1'b0;
-      b2_allocate <= 1'b0;
-      b2_park     <= 1'b0;
+      b2_valid       <= 1'b0;
+      b2_tested      <= 1'b0;
+      b2_write       <= 1'b0;
+      b2_allocate    <= 1'b0;
+      b2_flush_write <= 1'b0;
+      b2_park        <= 1'b0;
     end else begin
-      b2_valid    <= b1_valid;
-      b2_tested   <= test_hit;
-      b2_write    <= test_hit && !bit_was_set;
-      b2_allocate <= allocate;
-      b2_park     <= test && !test_hit;
+      b2_valid       <= b1_valid;
+      b2_tested      <= test_hit;
+      b2_write       <= test_hit && !bit_was_set;
+      b2_allocate    <= allocate;
+      b2_flush_write <= flush_write;
+      b2_park        <= test && !test_hit;
     end
   end
 
@@ -440,12 +464,15 @@ module mte_bank (
   assign bank_marked = b2_write;
 
   // DRAIN
-  // Every index is offered to B0 as a flush in turn until no line is dirty.
-  // A flush of a dirty line allocates a slot for its write, so the index
-  // stays pending until the write response is back.
+  // The scan passes over the indexes until no line is dirty, one a cycle
+  // over clean lines. A dirty line enters B0 as a flush once the write-back
+  // register is free and no flush is ahead of it, takes the register and a
+  // drain write-back id, and holds the id until the write response is back.
   logic idle;
 
-  assign idle = !queue_valid && !b0_valid && !b1_valid && !b2_valid && missq_empty && slot_busy == 4'b0;
+  assign flush_ahead = (b0_valid && b0_flush) || (b1_valid && b1_flush) || b2_flush_write;
+
+  assign idle = !queue_valid && !b0_valid && !b1_valid && !b2_valid && missq_empty && slot_busy == 4'b0 && !flush_busy_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -459,7 +486,7 @@ module mte_bank (
         draining <= 1'b1;
       else if (idle && !any_dirty)
         draining <= 1'b0;
-      if (flush_take)
+      if (flush_take || (draining && !scan_dirty))
         scan_index <= scan_index + 8'd1;
       if (start)
         bank_drained <= 1'b0;

@@ -8,6 +8,8 @@ module mte_bank_lines (
   input  logic [7:0] lookup_index,
   output logic       lookup_valid,
   output logic       lookup_dirty,
+  input  logic [7:0] scan_index,
+  output logic       scan_dirty,
   input  logic       fill,
   input  logic [7:0] fill_index,
   input  logic       mark_dirty,
@@ -75,6 +77,7 @@ module mte_bank_lines (
   // LOOKUP
   assign lookup_valid = valid[lookup_index];
   assign lookup_dirty = dirty[lookup_index];
+  assign scan_dirty   = dirty[scan_index];
   assign any_dirty    = dirty != 256'b0;
 
   // ASSERTIONS

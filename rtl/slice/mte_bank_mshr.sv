@@ -15,6 +15,11 @@ module mte_bank_mshr (
   input  logic         allocate_writeback,
   input  logic [47:10] victim_line,
   input  logic [127:0] victim_data,
+  input  logic         allocate_flush,     // drain write-back, no slot
+
+  // Drain write-backs in flight
+  output logic         flush_free,         // a drain write-back id is free
+  output logic         flush_busy_any,
 
   // Lookup from B0
   input  logic [3:0]   slot_held,          // done, but held for the owner's retry
@@ -70,6 +75,17 @@ module mte_bank_mshr (
   logic         writeback_address_clk;
   logic [47:10] writeback_line;
   logic [43:0]  writeback_address;
+  logic         writeback_flush;
+  logic [4:0]   writeback_flush_id;
+
+  // Drain write-backs hold no slot, only one of FLUSH_IDS ids until the
+  // response; the bank holds every test while any is outstanding.
+  localparam int FLUSH_IDS = 32;
+
+  logic [FLUSH_IDS-1:0] flush_busy;
+  logic [FLUSH_IDS-1:0] flush_select;
+  logic [FLUSH_IDS-1:0] flush_response;
+  logic [4:0]           flush_id;
 
   assign slot_busy = fill_wait | fill_ready | writeback_wait;
 
@@ -77,6 +93,7 @@ module mte_bank_mshr (
   // and is dropped; its slot may already serve a new miss.
   assign response_select  = rs_valid && rs_id[7:2] == {4'b0, epoch} ? 4'b1 << rs_id[1:0] : 4'b0;
   assign writeback_select = wb_valid && wb_id[7:2] == {4'b0, epoch} ? 4'b1 << wb_id[1:0] : 4'b0;
+  assign flush_response   = wb_valid && wb_id[7] && wb_id[1:0] == epoch ? FLUSH_IDS'(1) << wb_id[6:2] : '0;
 
   // LOOKUP
   for (genvar slot = 0; slot < 4; slot++) begin : g_lookup
@@ -242,7 +259,7 @@ module mte_bank_mshr (
   // WRITE-BACK REGISTER
   // The victim's line is held first and its address formed in the next
   // cycle, away from the B2 registers.
-  assign writeback_load    = allocate && allocate_writeback;
+  assign writeback_load    = (allocate && allocate_writeback) || allocate_flush;
   assign writeback_address = line_base + 44'(writeback_line);
   assign writeback_busy    = writeback_held || wr_valid;
 
@@ -261,9 +278,11 @@ module mte_bank_mshr (
   );
 
   always_ff @(posedge writeback_clk) begin
-    writeback_line <= victim_line;
-    wr_data        <= victim_data;
-    writeback_slot <= allocate_slot[3] ? 2'd3 : allocate_slot[2] ? 2'd2 : allocate_slot[1] ? 2'd1 : 2'd0;
+    writeback_line     <= victim_line;
+    wr_data            <= victim_data;
+    writeback_slot     <= allocate_slot[3] ? 2'd3 : allocate_slot[2] ? 2'd2 : allocate_slot[1] ? 2'd1 : 2'd0;
+    writeback_flush    <= allocate_flush;
+    writeback_flush_id <= flush_id;
   end
 
   always_ff @(posedge writeback_address_clk) begin
@@ -283,7 +302,31 @@ module mte_bank_mshr (
     end
   end
 
-  assign wr_id = {4'b0, epoch, writeback_slot};
+  assign wr_id = writeback_flush ? {1'b1, writeback_flush_id, epoch} : {4'b0, epoch, writeback_slot};
+
+  // DRAIN WRITE-BACK IDS
+  // The lowest free id; the bank allocates only when flush_free was 1 and no
+  // other write-back was allocated in the cycle before.
+  always_comb begin
+    flush_select = '0;
+    flush_id     = '0;
+    for (int id = FLUSH_IDS - 1; id >= 0; id--) begin
+      if (!flush_busy[id]) begin
+        flush_select = FLUSH_IDS'(1) << id;
+        flush_id     = 5'(id);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop)
+      flush_busy <= '0;
+    else
+      flush_busy <= (flush_busy & ~flush_response) | (allocate_flush ? flush_select : '0);
+  end
+
+  assign flush_free     = flush_busy != '1;
+  assign flush_busy_any = flush_busy != '0;
 
   // ASSERTIONS
   // At most one fill or write-back per cache index is in flight.
@@ -302,12 +345,14 @@ module mte_bank_mshr (
   end
   assert property (@(posedge clk) disable iff (!rst_n) allocate && allocate_writeback |-> !writeback_busy);
   assert property (@(posedge clk) disable iff (!rst_n) allocate |-> !stop);
+  assert property (@(posedge clk) disable iff (!rst_n) allocate_flush |-> !allocate && !writeback_busy && flush_free && !stop);
 
   // Responses of this epoch come only for requests that were taken
   assert property (@(posedge clk) disable iff (!rst_n) rs_valid |-> rs_id[7:4] == 4'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) wb_valid |-> wb_id[7:4] == 4'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) wb_valid |-> wb_id[7] || wb_id[6:4] == 3'b0);
   assert property (@(posedge clk) disable iff (!rst_n) response_select != 4'b0 && !stop |-> (response_select & ~fill_wait) == 4'b0 && (response_select & fill_request) == 4'b0);
   assert property (@(posedge clk) disable iff (!rst_n) writeback_select != 4'b0 && !stop |-> (writeback_select & ~writeback_wait) == 4'b0);
+  assert property (@(posedge clk) disable iff (!rst_n) flush_response != '0 && !stop |-> (flush_response & ~flush_busy) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) fill_write |-> fill_pending && !stop);
 
   // Requests are held until taken, unless withdrawn by an abort

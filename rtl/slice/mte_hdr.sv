@@ -92,13 +92,18 @@ module mte_hdr (
   logic [63:0]  cache_rdata;
 
   // Miss handling
-  miss_state_t  miss_state;
-  logic [31:0]  miss_type;
-  logic [1:0]   miss_word;
-  logic [15:0]  miss_count;
-  logic [44:0]  entry_addr;
-  logic         miss_start;
-  logic         fill;
+  miss_state_t      miss_state;
+  logic [31:0]      miss_type;
+  logic [1:0]       miss_word;
+  logic [3:0][15:0] miss_counts;     // reference counts of the type beat's four entries
+  logic [44:0]      entry_addr;
+  logic             miss_start;
+  logic             fill;
+  logic [1:0]       fill_word;       // entry of the type beat written in this fill cycle
+  logic [7:0]       fill_position;
+  logic [6:0]       fill_index;
+  logic             fill_write;
+  logic             fill_last;
 
   assign stop = start | aborting;
 
@@ -122,11 +127,18 @@ module mte_hdr (
 
   // Cache word: {23'b0, type[31:7], reference count}; the primitive count is
   // not stored, marking does not use it.
-  assign fill        = (miss_state == MISS_FILL) && !aborting;
-  assign cache_we    = fill;
+  assign cache_we    = fill_write;
   assign cache_ce    = fill || p0_valid;
-  assign cache_addr  = fill ? miss_type[6:0] : p0_type[6:0];
-  assign cache_wdata = {23'd0, miss_type[31:7], miss_count};
+  assign cache_addr  = fill ? fill_index : p0_type[6:0];
+  assign cache_wdata = {23'd0, miss_type[31:7], miss_counts[fill_word]};
+
+  // A fill writes every entry of the type beat, one a cycle, whose type
+  // differs from the missing one in bits 6:0 only; the others are skipped.
+  assign fill          = (miss_state == MISS_FILL) && !aborting;
+  assign fill_position = {1'b0, miss_type[6:0]} - {6'd0, miss_word} + {6'd0, fill_word};
+  assign fill_index    = fill_position[6:0];
+  assign fill_write    = fill && !fill_position[7];
+  assign fill_last     = fill && (fill_word == 2'd3);
 
   mte_sram_128x64 u_type_cache (
     .clk   (clk),
@@ -227,7 +239,7 @@ module mte_hdr (
       range_ctx         <= p2_ctx;
       range_beats       <= p2_beats;
       range_lowest_word <= p2_word - p2_count[1:0];
-      rearm             <= fill;
+      rearm             <= fill_last;
     end
   end
 
@@ -242,7 +254,8 @@ module mte_hdr (
       miss_state    <= MISS_IDLE;
       miss_type     <= '0;
       miss_word     <= '0;
-      miss_count    <= '0;
+      miss_counts   <= '0;
+      fill_word     <= '0;
       type_rq_valid <= 1'b0;
       type_rq_addr  <= '0;
     end else begin
@@ -279,12 +292,15 @@ module mte_hdr (
           if (aborting) begin
             miss_state <= MISS_IDLE;
           end else if (rs_type_valid) begin
-            miss_state <= MISS_FILL;
-            miss_count <= rs_counts[16 * miss_word +: 16];
+            miss_state  <= MISS_FILL;
+            miss_counts <= rs_counts;
+            fill_word   <= '0;
           end
         end
         default: begin
-          miss_state <= MISS_IDLE;
+          fill_word <= fill_word + 2'd1;
+          if (aborting || (fill_word == 2'd3))
+            miss_state <= MISS_IDLE;
         end
       endcase
     end
@@ -294,8 +310,8 @@ module mte_hdr (
   always_ff @(posedge clk) begin
     if (!rst_n || start)
       type_valid <= '0;
-    else if (fill)
-      type_valid[miss_type[6:0]] <= 1'b1;
+    else if (fill_write)
+      type_valid[fill_index] <= 1'b1;
   end
 
   assign header_idle = !p0_valid && !p1_valid && !p2_valid && !result_valid
