@@ -165,10 +165,16 @@ that allocated a slot retries first and its slot stays held until it has,
 since two lines of one index could otherwise evict each other's fresh fill in
 turn.
 
-``start`` clears the valid bits. ``drain`` passes a flush of every index
-through the pipeline; a dirty line takes a write-only slot and its index
-stays pending until the write response arrives. ``bank_drained`` follows the
-last response. On abort the bank clears every slot and withdraws what it
+``start`` clears the valid bits. ``drain`` scans the indices, skipping clean
+lines at one index a cycle. A dirty line enters the pipeline as a flush when
+the write-back register is free and writes its line back under one of 32
+drain ids, ``{1'b1, id[4:0], epoch}``, held until its response; slot
+write-backs keep ``{4'b0, epoch, slot}``. Drain write-backs hold no index
+pending. Instead every test waits while a drain write-back is allocated or
+outstanding, so neither a read nor a second write of a line can overtake its
+write-back. ``bank_drained`` follows the last response. The drain of the
+workload's 512 lines takes about 730 cycles, bound by one AW a cycle and the
+memory latency. On abort the bank clears every slot and withdraws what it
 presents; read and write ids carry a two-bit epoch that advances at each
 abort, so late responses from before it are dropped even after ``start``.
 The slice's ``sts_idle`` includes the memory interface's idle, so outstanding
@@ -229,10 +235,14 @@ object per slice, 14 gave 27.0 and 16 gave 23.7, against a target of 32.
 looks it up in the type-layout cache: 128x64 SRAM on ``type[6:0]``, word
 ``{23'b0, type[31:7], n[15:0]}``, valid bits in 128 flops that ``start``
 clears in one cycle. The lookup is a pipeline of parse, P0, P1 (SRAM data and
-tag compare) and P2 (range). A miss reads the type beat (class 2); headers
-that miss while a fetch is in flight wait and are parsed again when the fill
-lands, and a lookup that read the cache just before a fill is parsed again
-rather than fetched twice.
+tag compare) and P2 (range). A miss reads the type beat (class 2) and writes every
+entry of that 32-byte beat that shares ``type[31:7]`` with the missing type,
+one a cycle (entries across a multiple of 128 or below type 0 are skipped).
+A heap's types are mostly consecutive, so the workload's 32 types cost eight
+fetches per slice instead of 32; serial type misses had been the largest loss
+while the run ramps up. Headers that miss while a fetch is in flight wait and
+are parsed again after the last fill write, and a lookup that read the cache
+just before a fill is parsed again rather than fetched twice.
 
 For an object at A with *n* references, the header beat holds
 ``min(n, A[4:3])`` of them. The rest lie in ``ceil((n - A[4:3]) / 4)`` beats
