@@ -499,28 +499,28 @@ module mte_bank (
 
   // ASSERTIONS
   // Nothing stalls after B0.
-  assert property (@(posedge clk) disable iff (!rst_n) b1_valid && !stop |=> b2_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) b1_valid && !stop |=> b2_valid);
 
   // The SRAM port serves one access a cycle, and B1 sees the data of its own read.
-  assert property (@(posedge clk) disable iff (!rst_n) !(b0_read && (b2_write || fill_write)));
-  assert property (@(posedge clk) disable iff (!rst_n) b1_valid |-> $past(b0_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(b0_read && (b2_write || fill_write)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) b1_valid |-> $past(b0_read));
 
   // No reference is pushed twice within the reach of the forwarding.
   for (genvar distance = 1; distance <= 8; distance++) begin : g_no_double_push
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       push_valid |-> !($past(push_valid, distance) && $past(push_ref, distance) == push_ref));
   end
 
   // Markable references are 8-byte aligned, so bits 2:0 are not kept.
-  assert property (@(posedge clk) disable iff (!rst_n) bi_valid |-> bi_ref[2:0] == 3'b000);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bi_valid |-> bi_ref[2:0] == 3'b000);
 
   // A B1 reference waits for at most one slot.
-  assert property (@(posedge clk) disable iff (!rst_n) b1_valid |-> $onehot0(wait_slot));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) b1_valid |-> $onehot0(wait_slot));
 
   // The miss-queue reservation never exceeds the eight entries.
-  assert property (@(posedge clk) disable iff (!rst_n) reserved <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= 4'd8);
 
   // A run starts with no reference and no live miss in the bank.
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !b0_valid && !b1_valid && !b2_valid && missq_empty);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !b0_valid && !b1_valid && !b2_valid && missq_empty);
 
 endmodule

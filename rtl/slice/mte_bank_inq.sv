@@ -60,7 +60,7 @@ module mte_bank_inq (
 
   // ASSERTIONS
   // The top sends only with a credit, so a full queue never takes a push.
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 3'd4);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != 3'd4);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

@@ -82,8 +82,8 @@ module mte_bank_lines (
 
   // ASSERTIONS
   // A dirty line is always valid, and a fill never lands on a dirty line.
-  assert property (@(posedge clk) disable iff (!rst_n) (dirty & ~valid) == 256'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) fill |-> !dirty[fill_index]);
-  assert property (@(posedge clk) disable iff (!rst_n) !(mark_dirty && mark_clean));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (dirty & ~valid) == 256'b0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill |-> !dirty[fill_index]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(mark_dirty && mark_clean));
 
 endmodule

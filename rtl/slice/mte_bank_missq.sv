@@ -135,8 +135,8 @@ module mte_bank_missq (
 
   // ASSERTIONS
   // Every reference in B0 to B2 has an entry reserved, so an insert always finds one.
-  assert property (@(posedge clk) disable iff (!rst_n) insert && !clear |-> free_select != 8'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> ready);
-  assert property (@(posedge clk) disable iff (!rst_n) insert |-> $onehot0(insert_wait));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) insert && !clear |-> free_select != 8'b0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) insert |-> $onehot0(insert_wait));
 
 endmodule

@@ -332,31 +332,31 @@ module mte_bank_mshr (
   // At most one fill or write-back per cache index is in flight.
   for (genvar first = 0; first < 4; first++) begin : g_index_unique
     for (genvar second = first + 1; second < 4; second++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(slot_busy[first] && slot_busy[second] && line[first][20:13] == line[second][20:13]));
     end
   end
 
   // Allocation takes a free slot on an index that is not pending
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> (allocate_slot & (slot_busy | slot_held)) == 4'b0 && $onehot(allocate_slot));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> (allocate_slot & (slot_busy | slot_held)) == 4'b0 && $onehot(allocate_slot));
   for (genvar slot = 0; slot < 4; slot++) begin : g_allocate_unique
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       allocate |-> !((slot_busy[slot] || slot_held[slot]) && line[slot][20:13] == allocate_line[20:13]));
   end
-  assert property (@(posedge clk) disable iff (!rst_n) allocate && allocate_writeback |-> !writeback_busy);
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> !stop);
-  assert property (@(posedge clk) disable iff (!rst_n) allocate_flush |-> !allocate && !writeback_busy && flush_free && !stop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate && allocate_writeback |-> !writeback_busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> !stop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate_flush |-> !allocate && !writeback_busy && flush_free && !stop);
 
   // Responses of this epoch come only for requests that were taken
-  assert property (@(posedge clk) disable iff (!rst_n) rs_valid |-> rs_id[7:4] == 4'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) wb_valid |-> wb_id[7] || wb_id[6:4] == 3'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) response_select != 4'b0 && !stop |-> (response_select & ~fill_wait) == 4'b0 && (response_select & fill_request) == 4'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) writeback_select != 4'b0 && !stop |-> (writeback_select & ~writeback_wait) == 4'b0);
-  assert property (@(posedge clk) disable iff (!rst_n) flush_response != '0 && !stop |-> (flush_response & ~flush_busy) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) fill_write |-> fill_pending && !stop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rs_valid |-> rs_id[7:4] == 4'b0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wb_valid |-> wb_id[7] || wb_id[6:4] == 3'b0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) response_select != 4'b0 && !stop |-> (response_select & ~fill_wait) == 4'b0 && (response_select & fill_request) == 4'b0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) writeback_select != 4'b0 && !stop |-> (writeback_select & ~writeback_wait) == 4'b0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) flush_response != '0 && !stop |-> (flush_response & ~flush_busy) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_write |-> fill_pending && !stop);
 
   // Requests are held until taken, unless withdrawn by an abort
-  assert property (@(posedge clk) disable iff (!rst_n) rd_valid && !rd_ready && !stop |=> rd_valid && $stable(rd_addr) && $stable(rd_id));
-  assert property (@(posedge clk) disable iff (!rst_n) wr_valid && !wr_ready && !stop |=> wr_valid && $stable(wr_addr) && $stable(wr_id));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rd_valid && !rd_ready && !stop |=> rd_valid && $stable(rd_addr) && $stable(rd_id));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_valid && !wr_ready && !stop |=> wr_valid && $stable(wr_addr) && $stable(wr_id));
 
 endmodule

@@ -396,19 +396,19 @@ module mte_extract (
   // ASSERTIONS
 
   // No beat arrives without reserved room: a free slot is always ready for it
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     arrive |-> ((alloc & ~occupied) != '0));
 
   // Room never exceeds the buffer and never goes below zero
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || stop)
     (room <= 5'(NUM_BEATS)) && ({1'b0, room} >= {1'b0, reserve_beats} + {5'd0, reserve_header}));
 
   // Credits never go negative and never exceed four
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (credits <= 3'd4) && (!send || (credits != '0)));
 
   // D is empty when a beat is loaded
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || stop)
     x1_extract |-> (d_left == '0));
 
 endmodule

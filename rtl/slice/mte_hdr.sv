@@ -320,11 +320,11 @@ module mte_hdr (
   // ASSERTIONS
 
   // Unused cache bits read back as written
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     p1_hit |-> (cache_rdata[63:41] == '0));
 
   // A type beat comes only for the fetch in flight
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || stop)
     rs_type_valid |-> (miss_state == MISS_WAIT));
 
 endmodule

@@ -197,21 +197,21 @@ module mte_mif (
   assign mif_idle = read_idle && write_idle && !mrs_valid_q && !mwb_valid_q;
 
   // ASSERTIONS
-  read_request_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+  read_request_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mrd_valid |-> (mrd_addr[4:0] == 5'd0));
 
-  read_burst_in_page: assert property (@(posedge clk) disable iff (!rst_n)
+  read_burst_in_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mrd_valid |-> ({1'b0, mrd_addr[11:5]} + {4'd0, mrd_len} < 8'd128))
     else $error("read burst crosses 4 KB");
 
-  write_request_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+  write_request_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mwr_valid |-> (mwr_addr[3:0] == 4'd0));
 
-  read_grants_spaced: assert property (@(posedge clk) disable iff (!rst_n)
+  read_grants_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mrd_gnt_q |-> !($past(mrd_gnt_q, 1) || $past(mrd_gnt_q, 2) || $past(mrd_gnt_q, 3)))
     else $error("read grants closer than four cycles");
 
-  write_grants_spaced: assert property (@(posedge clk) disable iff (!rst_n)
+  write_grants_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mwr_gnt_q |-> !($past(mwr_gnt_q, 1) || $past(mwr_gnt_q, 2) || $past(mwr_gnt_q, 3)))
     else $error("write grants closer than four cycles");
 

@@ -212,25 +212,25 @@ module mte_mif_channel #(
     end
   end
 
-  grant_names_held_request: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_names_held_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     grant |-> (|granting))
     else $error("grant for tag %0d that no held request carries", grant_tag);
 
-  granted_tag_leaves_port: assert property (@(posedge clk) disable iff (!rst_n)
+  granted_tag_leaves_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     grant |=> !(port_valid && (port_tag == $past(grant_tag))))
     else $error("granted tag still presented");
 
-  presented_tag_is_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  presented_tag_is_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     port_valid |-> busy[port_tag]);
 
-  response_for_outstanding_tag: assert property (@(posedge clk) disable iff (!rst_n)
+  response_for_outstanding_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     response_valid |-> (busy[response_tag] && !(|holds_response_tag)))
     else $error("response for tag %0d that is not outstanding", response_tag);
 
   generate
     for (genvar a = 0; a < CLASSES; a++) begin : g_unique_a
       for (genvar b = a + 1; b < CLASSES; b++) begin : g_unique_b
-        held_tags_unique: assert property (@(posedge clk) disable iff (!rst_n)
+        held_tags_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           !(held[a] && has_tag[a] && held[b] && has_tag[b] && (hold_tag[a] == hold_tag[b])));
       end
     end

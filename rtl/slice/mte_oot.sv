@@ -432,7 +432,7 @@ module mte_oot #(
     assign {ctx_lowest_word[c], ctx_remaining[c]} = range_q;
 
     // An extracted beat was counted for its context
-    assert property (@(posedge clk) disable iff (!rst_n || stop)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || stop)
       (taken_valid && (taken_ctx == 5'(c))) |-> (beat_count[c] != '0));
   end
 
@@ -473,23 +473,23 @@ module mte_oot #(
   // ASSERTIONS
 
   // Every arriving beat was requested
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || stop)
     (rs_header_valid || rs_field_valid) |-> (inflight != '0));
 
   // The response bus is one-hot
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(rs_header_valid && rs_field_valid));
 
   // Contexts complete one at a time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(done));
 
   // Popped references are object headers, 8-byte aligned
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> (stk_pop_ref[2:0] == 3'd0));
 
   // The context limit holds
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || stop)
     used_count <= cfg_ctx_limit);
 
 endmodule

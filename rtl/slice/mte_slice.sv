@@ -7,9 +7,11 @@ module mte_slice #(
   input  logic [2:0]   slice_id,
 
   // SCAN
-  input  logic         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic         scan_en,     // read once the chains are stitched
   input  logic         test_mode,
   input  logic [1:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [1:0]   scan_out,
 
   // CONFIGURATION AND CONTROL

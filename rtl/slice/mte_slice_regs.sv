@@ -305,11 +305,11 @@ module mte_slice_regs (
   assign sts_spill_seen = 1'b0;
 
   // ASSERTIONS
-  configuration_word_mapped: assert property (@(posedge clk) disable iff (!rst_n)
+  configuration_word_mapped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cfg_we |-> (cfg_addr < 4'(WORDS)))
     else $error("configuration write to unmapped word %0d", cfg_addr);
 
-  aborting_until_start: assert property (@(posedge clk) disable iff (!rst_n)
+  aborting_until_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (aborting && !start && !abort) |=> (aborting || start));
 
 endmodule

@@ -543,38 +543,38 @@ module mte_stack (
   assign stack_overflow = overflow_q;
 
   // ASSERTIONS
-  flops_never_overflow: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  flops_never_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
     count_next <= 6'd16)
     else $error("push refused: flop stack full");
 
-  refill_has_room: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  refill_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
     refill_pending |-> (count < 5'd16));
 
-  sram_counts_consistent: assert property (@(posedge clk) disable iff (!rst_n)
+  sram_counts_consistent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (sram_used <= 9'd256) && (sram_count <= sram_used));
 
-  fill_after_spill_responses: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_after_spill_responses: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_valid |-> (writes_out == 6'd0) && !spilling_q);
 
-  fill_read_in_page: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_read_in_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rd_valid |-> ({1'b0, fill_beat_addr[6:0]} + {6'd0, fill_last_beat} < 8'd128));
 
-  spill_write_in_area: assert property (@(posedge clk) disable iff (!rst_n)
+  spill_write_in_area: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wr_valid |-> ((pair_addr - cfg_spill_base) < {16'd0, cfg_spill_size}))
     else $error("spill write outside the spill area");
 
-  spilling_covers_writes: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  spilling_covers_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
     (wr_valid || (writes_out != 6'd0)) |-> spilling_q);
 
-  fill_response_expected: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  fill_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
     rs_valid |-> (fill_state == FILL_WAIT) && (rs_id == FILL_ID))
     else $error("stack fill beat with no fill outstanding");
 
-  spill_response_expected: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  spill_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
     wb_valid |-> (writes_out != 6'd0) && (wb_id == SPILL_ID))
     else $error("spill write response with no write outstanding");
 
-  fill_beats_in_order: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  fill_beats_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
     fill_beat_taken |-> (rs_last == (fill_beat == fill_last_beat)));
 
 endmodule

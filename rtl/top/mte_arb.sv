@@ -412,12 +412,15 @@ module mte_arb (
       .gclk      (gclk)
     );
 
+    // Each slice's element has its own gated clock
+    // verilator lint_off MULTIDRIVEN
     always_ff @(posedge gclk) begin
       mrs_tag[s] <= r_id_q[4:0];
       mrs_data[s] <= r_data_q;
       mrs_last[s] <= r_last_q;
       mrs_err[s] <= r_error_q;
     end
+    // verilator lint_on MULTIDRIVEN
   end
 
   assign root_beat_valid = r_valid_q && (r_source == ROOT_SOURCE);

@@ -109,10 +109,12 @@ module mte_top (
   logic [7:0]       mwr_gnt;
   logic [7:0][4:0]  mwr_gnt_tag;
   logic [7:0]       mrs_valid;
-  logic [7:0][4:0]  mrs_tag;
+  // verilator lint_off MULTIDRIVEN
+  logic [7:0][4:0]  mrs_tag;        // each slice's element on its own gated clock
   logic [7:0][255:0] mrs_data;
   logic [7:0]       mrs_last;
   logic [7:0]       mrs_err;
+  // verilator lint_on MULTIDRIVEN
   logic [7:0]       mwb_valid;
   logic [7:0][4:0]  mwb_tag;
   logic [7:0]       mwb_err;
