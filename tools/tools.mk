@@ -1,0 +1,11 @@
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# Synthesis: $(call synthesize,LEVEL,TOP,OUT_DIR,SDC,THREADS,MACRO_LIBS,MACRO_LEFS,RTL_FILES)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" "$(8)" > $(3)/synth.log 2>&1
+
+# Layout: $(call layout,THREADS,LOG,SCRIPT); the stage's settings come from FLOW_* variables
+layout = laypnr -exit -no_splash -threads $(1) -log $(2) $(3) > /dev/null
+
+# Equivalence of a layout's netlist with the RTL:
+# $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES_DIR,MACRO_LIBS,RTL_FILES)
+equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
