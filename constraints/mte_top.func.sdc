@@ -1,0 +1,76 @@
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# TEST CONTROLS
+# Shift is off in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+# Clock gates follow their enables and the reset synchronizers are in use
+set_case_analysis 0 [get_ports test_mode]
+# Scan data reaches only the scan inputs of flops, which shift alone selects
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# CORE PORTS ON THE SOUTH EDGE
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set axi_inputs [get_ports -filter "direction == input" {m_axi_*}]
+set axi_outputs [get_ports -filter "direction == output" {m_axi_*}]
+set_input_delay {*}$core_outside -max 400 $axi_inputs
+set_input_delay {*}$core_outside -min 0 $axi_inputs
+set_output_delay {*}$core_outside -max 400 $axi_outputs
+set_output_delay {*}$core_outside -min 0 $axi_outputs
+set barrier_inputs [get_ports -filter "direction == input" {bar_*}]
+set barrier_outputs [get_ports -filter "direction == output" {bar_*}]
+set_input_delay {*}$core_outside -max 450 $barrier_inputs
+set_input_delay {*}$core_outside -min 0 $barrier_inputs
+set_output_delay {*}$core_outside -max 450 $barrier_outputs
+set_output_delay {*}$core_outside -min 0 $barrier_outputs
+
+# APB PORTS ON THE WEST EDGE
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] pstrb[*] pprot[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
+set_input_delay {*}$apb_outside -max 5000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 5000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# ASYNCHRONOUS RESETS
+# Both resets enter only the asynchronous clears of their synchronizers'
+# first stages; one core period keeps the two stages of each in step.
+# Bound on the asynchronous resets
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# An asynchronous input has no hold relation to either clock
+set_false_path -hold -from [get_ports {rst_n presetn}]
+# With test_mode at 0 the synchronizers' test bypass passes only their last
+# stage, so neither reset reaches a data pin; the timer cannot see this
+# through the gates that the bypass became.
+set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
+# Likewise rst_n reaches no slice's synchronous reset pin
+set_false_path -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
+
+# CLOCK CROSSINGS
+# APB requests pass to clk, and acknowledges back to pclk, through two-flop
+# synchronizers, and the data that they qualify are held until acknowledged.
+# One core period bounds each crossing path so that the held data settle
+# before the synchronized request is seen.
+# Requests, address and write data into clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Acknowledge, read data and interrupt into pclk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The clocks are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Nor has one back into pclk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
