@@ -1,0 +1,155 @@
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+
+.DELETE_ON_ERROR:
+.PHONY: all lint synth-slice place-slice views-slice synth-top place-top early eqcheck \
+        eqcheck-slice eqcheck-top check check-slice check-top clean FORCE
+
+all: place-top
+
+# SOURCES
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*_pkg.sv)) \
+             $(sort $(filter-out %_pkg.sv,$(wildcard rtl/slice/*.sv)))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*_pkg.sv)) \
+           $(sort $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv)))
+MODELS := $(sort $(wildcard tb/models/*.sv))
+
+SRAMS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM)/lib/NLDM/$(sram).lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
+
+SLICE_VIEWS := $(BUILD)/slice/mte_slice.lef $(BUILD)/slice/mte_slice_ss.lib $(BUILD)/slice/mte_slice_tt.lib \
+               $(BUILD)/slice/mte_slice_ff.lib
+
+# LEVELS
+slice_DESIGN := mte_slice
+slice_RTL := $(SLICE_RTL)
+slice_THREADS := 4
+slice_PLACE_THREADS := 4
+slice_MACRO_LIBS := $(SRAM_LIBS)
+slice_MACRO_LEFS := $(SRAM_LEFS)
+slice_VIEWS := $(SRAM_LIBS) $(SRAM_LEFS)
+
+top_DESIGN := mte_top
+top_RTL := $(TOP_RTL)
+top_THREADS := 4
+top_PLACE_THREADS := 8
+top_MACRO_LIBS := $(BUILD)/slice/mte_slice_ss.lib
+top_MACRO_LEFS := $(BUILD)/slice/mte_slice.lef
+top_VIEWS := $(SLICE_VIEWS)
+
+# Stages in order, each with its scripts and the file that it starts from
+STAGES := 2_1_floorplan 2_2_scan 2_3_tapcell 2_4_pdn 3_1_global 3_2_spares 3_3_chains 3_4_placed
+2_1_floorplan_FROM := synth.v
+2_2_scan_FROM := 2_1_floorplan.odb
+2_3_tapcell_FROM := 2_2_scan.odb
+2_4_pdn_FROM := 2_3_tapcell.odb
+3_1_global_FROM := 2_4_pdn.odb
+3_2_spares_FROM := 3_1_global.odb
+3_3_chains_FROM := 3_2_spares.odb
+3_4_placed_FROM := 3_3_chains.odb
+2_1_floorplan_SCRIPTS = flow/floorplan.tcl flow/$($(1)_DESIGN).floorplan.tcl
+2_2_scan_SCRIPTS = flow/scan_swap.tcl
+2_3_tapcell_SCRIPTS = flow/tapcell.tcl
+2_4_pdn_SCRIPTS = flow/pdn.tcl
+3_1_global_SCRIPTS = flow/global_place.tcl
+3_2_spares_SCRIPTS = flow/spares.tcl
+3_3_chains_SCRIPTS = flow/scan_stitch.tcl
+3_4_placed_SCRIPTS = flow/detailed_place.tcl
+
+# A stage reruns only when the content of its inputs changes. Each stage has
+# a file of the inputs' checksums, which is rewritten only when they differ,
+# so that its date moves only then.
+define checksum
+	@mkdir -p $(dir $(1))
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth.sum: $$($(1)_RTL) $$($(1)_VIEWS) FORCE
+	$$(call checksum,$$@,$$($(1)_RTL) $$($(1)_VIEWS) tools/synth.tcl constraints/$$($(1)_DESIGN).func.sdc)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	@echo "synthesis: $(1)"
+	@rm -rf $(BUILD)/$(1)/stages
+	$$(call synthesize,$(1),$$($(1)_DESIGN),$(BUILD)/$(1),constraints/$$($(1)_DESIGN).func.sdc,$$($(1)_THREADS),$$($(1)_MACRO_LIBS),$$($(1)_MACRO_LEFS),$$($(1)_RTL))
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage))))
+endef
+
+# $(1) level, $(2) stage
+define stage_rules
+$(2)_INPUT_$(1) := $(BUILD)/$(1)/$($(2)_FROM)
+
+$(BUILD)/$(1)/$(2).sum: $$($(2)_INPUT_$(1)) $$($(1)_VIEWS) FORCE
+	$$(call checksum,$$@,$$($(2)_INPUT_$(1)) $$($(1)_VIEWS) $$(call $(2)_SCRIPTS,$(1)) flow/load.tcl flow/$$($(1)_DESIGN).cfg.tcl constraints/$$($(1)_DESIGN).func.sdc)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	@echo "layout: $(1) $(2)"
+	FLOW_DESIGN=$$($(1)_DESIGN) FLOW_THREADS=$$($(1)_PLACE_THREADS) FLOW_BUILD=$(BUILD) \
+	FLOW_OUTPUT=$$@ FLOW_REPORT=$(BUILD)/$(1)/$(2).rpt \
+	$(if $(filter 2_1_floorplan,$(2)),FLOW_NETLIST=$$($(2)_INPUT_$(1)),FLOW_INPUT_DB=$$($(2)_INPUT_$(1))) \
+	$$(call layout,$$($(1)_PLACE_THREADS),$(BUILD)/$(1)/$(2).log,$$(firstword $$(call $(2)_SCRIPTS,$(1))))
+endef
+
+$(eval $(call level_rules,slice))
+$(eval $(call level_rules,top))
+
+# SLICE VIEWS FOR THE TOP
+# Each corner's timing model is written in a session of its own.
+$(BUILD)/slice/views.sum: $(BUILD)/slice/3_4_placed.odb FORCE
+	$(call checksum,$@,$(BUILD)/slice/3_4_placed.odb flow/views.tcl flow/load.tcl flow/mte_slice.cfg.tcl constraints/mte_slice.func.sdc)
+
+$(SLICE_VIEWS) &: $(BUILD)/slice/views.sum
+	@echo "views: slice"
+	for corner in ss tt ff; do \
+	  FLOW_DESIGN=mte_slice FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_CORNERS=$$corner FLOW_INPUT_DB=$(BUILD)/slice/3_4_placed.odb \
+	  FLOW_OUTPUT=$(BUILD)/slice/mte_slice_$$corner.lib FLOW_LEF=$(BUILD)/slice/mte_slice.lef \
+	  $(call layout,4,$(BUILD)/slice/views_$$corner.log,flow/views.tcl) || exit 1; \
+	done
+
+# TARGETS
+lint:
+	verilator --lint-only -Wall --top-module mte_slice $(SLICE_RTL) $(MODELS)
+	verilator --lint-only -Wall --top-module mte_top $(COMMON_RTL) \
+	  $(filter-out $(COMMON_RTL),$(SLICE_RTL)) $(filter-out $(COMMON_RTL),$(TOP_RTL)) $(MODELS)
+
+synth-slice: $(BUILD)/slice/synth.v
+place-slice: $(BUILD)/slice/3_4_placed.odb
+views-slice: $(SLICE_VIEWS)
+synth-top: $(BUILD)/top/synth.v
+place-top: $(BUILD)/top/3_4_placed.odb
+
+check: check-slice check-top
+
+check-slice: $(BUILD)/slice/3_4_placed.odb
+	FLOW_DESIGN=mte_slice FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$< \
+	  $(call layout,4,$(BUILD)/slice/check.log,flow/check_targets.tcl); status=$$?; \
+	  grep -E "^(FAIL|CHECK|utilization|scan|chain|spares)" $(BUILD)/slice/check.log; exit $$status
+
+check-top: $(BUILD)/top/3_4_placed.odb
+	FLOW_DESIGN=mte_top FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$< \
+	  $(call layout,4,$(BUILD)/top/check.log,flow/check_targets.tcl); status=$$?; \
+	  grep -E "^(FAIL|CHECK|utilization|scan|chain|spares)" $(BUILD)/top/check.log; exit $$status
+
+early: place-slice place-top
+	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def
+	signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def
+
+eqcheck: eqcheck-slice eqcheck-top
+
+eqcheck-slice: $(BUILD)/slice/3_4_placed.odb
+	$(call equivalence,mte_slice,$(BUILD)/slice/eqcheck,$(BUILD)/slice/3_4_placed.v,$(BUILD)/slice/stages,$(SRAM_LIBS),$(SLICE_RTL))
+
+eqcheck-top: $(BUILD)/top/3_4_placed.odb
+	$(call equivalence,mte_top,$(BUILD)/top/eqcheck,$(BUILD)/top/3_4_placed.v,$(BUILD)/top/stages,$(BUILD)/slice/mte_slice_ss.lib,$(TOP_RTL))
+
+clean:
+	rm -rf $(BUILD)/slice $(BUILD)/top
+
+FORCE:

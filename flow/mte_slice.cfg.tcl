@@ -1,0 +1,73 @@
+set design mte_slice
+
+# OUTLINE
+# The core holds cells, taps, spares and SRAMs at 53%. The first synthesis
+# gave 5,809 um2 of cells; once placed, with scan flops, spares, taps and the
+# placer's sizing, they took 7,242 um2, and the SRAMs 2,819 um2: 10,061 um2
+# in all, or a core of 18,980 um2. A die of 101.52 um by 192.24 um (aspect
+# 1.89) gives a core of 99.36 um by 190.08 um (18,886 um2, 53.3%). The die is a whole number of
+# 0.432 um steps wide (sites, M3 and M5 tracks) and of 2.16 um steps tall
+# (rows and M4 tracks), so that the top can place every copy on its grid.
+set utilization_target 53.0
+set die_width 101.52
+set die_height 192.24
+set core_margin 1.08
+
+# LAYERS
+set min_routing_layer M2
+set max_routing_layer M5
+set clock_min_layer M4
+
+# SRAMS
+# Columns from the south edge upwards. The east column faces west (R0 has
+# its pins on the west side), the west column is mirrored to face east.
+set sram_columns {
+    east R0 {fakeram_256x128 fakeram_256x64}
+    west MY {fakeram7_256x32 fakeram7_128x64}
+}
+set macro_halo 2.16
+set sram_masters [concat [lindex $sram_columns 2] [lindex $sram_columns 5]]
+set macro_lefs [lmap master $sram_masters { string cat $platform/lef/$master.lef }]
+set sram_libs [lmap master $sram_masters { string cat $platform/lib/NLDM/$master.lib }]
+set macro_libs [dict create ss $sram_libs tt $sram_libs ff $sram_libs]
+
+# PINS
+# Every port is on the south edge, on vertical layers.
+set pin_layers {M3 M5}
+set pin_edge bottom
+
+# POWER GRID
+# Rails on M1 and M2 along the rows; M5 straps over the whole core, SRAMs
+# included, which reach the SRAMs' M4 supply pins and are the slice's supply
+# pins. A pitch of 3.456 um puts at least two straps of each net over the
+# narrowest SRAM (8.36 um).
+set pdn_pin_layers {M5}
+set pdn_straps {
+    {M5 0.12 0.072 3.456 1.728}
+}
+set pdn_connects {
+    {M1 M2} {M2 M5}
+}
+set pdn_macro_connects {
+    {M4 M5}
+}
+
+# TAPS
+set tap_distance 25
+set row_min_width 14
+
+# PLACEMENT
+set place_density 0.60
+
+# SPARES
+# Share of the cell area, and the largest Manhattan distance from any core
+# point to the nearest spare of each kind.
+set spare_share 0.03
+set spare_reach 25.0
+set spare_extra_clusters {}
+set spare_clock clk
+
+# SCAN
+# Chains by clock port; each runs in bands of scan_band um over its stripe.
+set scan_chains {clk {0 1}}
+set scan_band 10.0

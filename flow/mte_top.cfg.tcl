@@ -1,0 +1,87 @@
+set design mte_top
+
+# OUTLINE
+# The eight slices stand in one row above a logic strip along the south
+# edge, all with their pins facing it. The die follows from the slice's size:
+# two side margins, eight slices and seven channels wide, and the strip, one
+# slice and a top margin tall (about 860 um by 200 um). All steps are whole
+# multiples of 0.432 um in x and 2.16 um in y, the slice's own grid.
+set block_master mte_slice
+set block_channel 10.368
+set side_margin 13.392
+set strip_height 38.88
+set top_margin 2.16
+set core_margin 1.08
+
+# LAYERS
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_layer M4
+
+# SLICE VIEWS
+set macro_halo 2.16
+set slice_views $::env(FLOW_BUILD)/slice
+set macro_lefs [list $slice_views/mte_slice.lef]
+set macro_libs [dict create ss $slice_views/mte_slice_ss.lib ff $slice_views/mte_slice_ff.lib]
+
+# PINS
+# South edge, west to east, each bus from bit 0; frozen from revision a0.
+set south_pins {
+    bar_valid bar_ready bar_ref
+    m_axi_arvalid m_axi_arready m_axi_arid m_axi_araddr m_axi_arlen
+    m_axi_rvalid m_axi_rready m_axi_rid m_axi_rdata m_axi_rresp m_axi_rlast
+    m_axi_wvalid m_axi_wready m_axi_wdata m_axi_wstrb m_axi_wlast
+    m_axi_awvalid m_axi_awready m_axi_awid m_axi_awaddr
+    m_axi_bvalid m_axi_bready m_axi_bid m_axi_bresp
+}
+set south_layer M5
+# West edge, south to north, within the strip
+set west_pins {
+    clk rst_n scan_en test_mode scan_in scan_out
+    pclk presetn psel penable pwrite paddr pwdata pstrb pprot prdata pready pslverr irq
+}
+set west_layer M4
+
+# POWER GRID
+# Rails on M1 and M2 and M5 straps in the strip and channels; M6 and M7
+# straps over the whole die. The M6 straps cross the slices' M5 supply pins,
+# and the M7 straps are the top's supply pins.
+set pdn_pin_layers {M7}
+set pdn_straps {
+    {M5 0.12 0.072 3.456 1.728}
+    {M6 0.288 0.096 8.64 2.16}
+    {M7 0.544 0.128 17.28 4.32}
+}
+# V6 cuts at the default pitch break the via spacing rule
+set pdn_connects {
+    {M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078}
+}
+set pdn_macro_connects {
+    {M5 M6}
+}
+
+# TAPS
+set tap_distance 25
+set row_min_width 14
+
+# PLACEMENT
+set place_density 0.60
+
+# SPARES
+# Beside the grid, two clusters of four sets on either side of the centre of
+# the arbiter's cells, for the b0 change of the header-read mask (a NAND2
+# and an AND2 for each slice). Each entry: name, cells, x offset, sets.
+set spare_share 0.03
+set spare_reach 25.0
+set spare_clock clk
+set spare_extra_clusters {
+    arbiter_west u_arb.* -5.0 4
+    arbiter_east u_arb.* 5.0 4
+}
+
+# SCAN
+# Chains 0 to 15 pass through the slices (2s and 2s+1 through slice s) and
+# go on through the top's clk flops of the same stripe; chain 16 holds the
+# pclk flops. Each runs in bands of scan_band um over its stripe.
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} pclk {16}}
+set scan_band 10.0

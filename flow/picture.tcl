@@ -1,0 +1,17 @@
+# Layout picture of a placed or routed level from its DEF, for the documents.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach lef [split $::env(PICTURE_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros, with the supply straps but not the rails
+set options {}
+foreach layer {M1 M2 M3 M4 V1 V2 V3 V4} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
+exit

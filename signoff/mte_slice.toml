@@ -1,0 +1,66 @@
+include = "signoff/mte_slice.limits.toml"
+design = "designs/mte_slice.json"
+
+[files]
+synth = "build/slice/synth.v"
+def = "build/slice/3_4_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mte_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mte_slice.shift.sdc"]
+
+# Port budgets of the slice, the project's own: the top keeps most of the
+# cycle, since every slice port but rst_n and slice_id meets a flop at its pin
+[[timing.port]]
+name = ["slice_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# The SRAMs, with the project's simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops take their scan twins after the floorplan and are stitched by location after placement"

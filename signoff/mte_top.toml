@@ -1,0 +1,49 @@
+include = "signoff/mte_top.limits.toml"
+design = "designs/mte_top.json"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/3_4_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mte_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mte_top.shift.sdc"]
+
+# The hardened slice, from its placed layout
+[[macro]]
+name = "mte_slice"
+lef = "build/slice/mte_slice.lef"
+lib = { slow = "build/slice/mte_slice_ss.lib", typical = "build/slice/mte_slice_tt.lib", fast = "build/slice/mte_slice_ff.lib" }
+
+# The slice's SRAMs, with the project's simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Lockup latches where a chain leaves a slice for the top's flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds a slice's last scan bit through the top's capture edge in shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops take their scan twins after the floorplan and are stitched by location after placement"
