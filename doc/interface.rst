@@ -164,39 +164,39 @@ Byte addresses on ``paddr``. Unlisted addresses read 0 and ignore writes
 without error. 48-bit addresses are split into a low word (bits 31:0) and a
 high word (bits 47:32 in bits 15:0). Reset values are 0 except CTX_LIMIT.
 
-======  ============  ====  ===================================================
-offset  name          type  fields
-======  ============  ====  ===================================================
-0x000   CTRL          RW    [0] START (write 1 starts a run, reads 0);
-                            [1] DRAIN (the mutators have stopped: the run may
-                            end once no work is left);
-                            [2] ABORT (write 1 stops a run, reads 0);
-                            [3] IRQ_EN
-0x004   STATUS        RO,   [0] BUSY; [1] DONE (W1C); [2] ERROR (W1C);
-                      W1C   [3] SPILL_ACTIVE (some slice is spilling its stack
-                            to memory); [4] SPILL_SEEN (some slice has spilled
-                            to memory in this run; reads 0 in revision a0);
-                            [8] read error response; [9] write error
-                            response; [10] spill area overflow
-0x010   HEAP_BASE_LO  RW    bits 31:13 (12:0 read 0)
-0x014   HEAP_BASE_HI  RW    bits 47:32
-0x018   HEAP_LIMIT_LO RW    bits 31:13
-0x01C   HEAP_LIMIT_HI RW    bits 47:32
-0x020   BITMAP_BASE_LO RW   bits 31:4
-0x024   BITMAP_BASE_HI RW   bits 47:32
-0x028   TYPE_BASE_LO  RW    bits 31:3
-0x02C   TYPE_BASE_HI  RW    bits 47:32
-0x030   ROOT_BASE_LO  RW    bits 31:5
-0x034   ROOT_BASE_HI  RW    bits 47:32
-0x038   ROOT_COUNT    RW    number of root words
-0x040   SPILL_BASE_LO RW    bits 31:4
-0x044   SPILL_BASE_HI RW    bits 47:32
-0x048   SPILL_SIZE    RW    bytes per slice, bits 31:4
-0x04C   CTX_LIMIT     RW    contexts used per slice, 8 to NUM_CTX; reset 16
-0x050   MARKED        RO    objects marked in this run
-0x054   CYCLES        RO    cycles from START taking effect to DONE
-0x058   DROPPED       RO    words dropped as unmarkable in this run
-======  ============  ====  ===================================================
+======  ==============  ====  ===================================================
+offset  name            type  fields
+======  ==============  ====  ===================================================
+0x000   CTRL            RW    [0] START (write 1 starts a run, reads 0);
+                              [1] DRAIN (the mutators have stopped: the run may
+                              end once no work is left);
+                              [2] ABORT (write 1 stops a run, reads 0);
+                              [3] IRQ_EN
+0x004   STATUS          RO,   [0] BUSY; [1] DONE (W1C); [2] ERROR (W1C);
+                        W1C   [3] SPILL_ACTIVE (some slice is spilling its stack
+                              to memory); [4] SPILL_SEEN (some slice has spilled
+                              to memory in this run; reads 0 in revision a0);
+                              [8] read error response; [9] write error
+                              response; [10] spill area overflow
+0x010   HEAP_BASE_LO    RW    bits 31:13 (12:0 read 0)
+0x014   HEAP_BASE_HI    RW    bits 47:32
+0x018   HEAP_LIMIT_LO   RW    bits 31:13
+0x01C   HEAP_LIMIT_HI   RW    bits 47:32
+0x020   BITMAP_BASE_LO  RW    bits 31:4
+0x024   BITMAP_BASE_HI  RW    bits 47:32
+0x028   TYPE_BASE_LO    RW    bits 31:3
+0x02C   TYPE_BASE_HI    RW    bits 47:32
+0x030   ROOT_BASE_LO    RW    bits 31:5
+0x034   ROOT_BASE_HI    RW    bits 47:32
+0x038   ROOT_COUNT      RW    number of root words
+0x040   SPILL_BASE_LO   RW    bits 31:4
+0x044   SPILL_BASE_HI   RW    bits 47:32
+0x048   SPILL_SIZE      RW    bytes per slice, bits 31:4
+0x04C   CTX_LIMIT       RW    contexts used per slice, 8 to NUM_CTX; reset 16
+0x050   MARKED          RO    objects marked in this run
+0x054   CYCLES          RO    cycles from START taking effect to DONE
+0x058   DROPPED         RO    words dropped as unmarkable in this run
+======  ==============  ====  ===================================================
 
 The configuration registers are 0x010 to 0x04C. START clears DONE, ERROR,
 the error causes, MARKED, CYCLES and DROPPED. IRQ follows DONE and ERROR,

@@ -64,18 +64,18 @@ cfg_ctx_limit           5      CTX_LIMIT
 
 Bank and stack:
 
-======================  =====  ====  ==========================================
-signal                  width  from  meaning
-======================  =====  ====  ==========================================
-push_valid              1      bank  push ``push_ref``; never refused
+======================  =====  =====  ==========================================
+signal                  width  from   meaning
+======================  =====  =====  ==========================================
+push_valid              1      bank   push ``push_ref``; never refused
 push_ref                48     bank
-stk_push_ok             1      stack registered; at least four more pushes
-                                     will be accepted from the next cycle on,
-                                     with no pop
-stk_pop_valid           1      stack the top of the stack is offered
+stk_push_ok             1      stack  registered; at least four more pushes
+                                      will be accepted from the next cycle on,
+                                      with no pop
+stk_pop_valid           1      stack  the top of the stack is offered
 stk_pop_ref             48     stack
-stk_pop_ready           1      oot   taken in a cycle with valid
-======================  =====  ====  ==========================================
+stk_pop_ready           1      oot    taken in a cycle with valid
+======================  =====  =====  ==========================================
 
 Memory interface (``mte_mif``) requester side. Each read class has its own
 request port; ``rq_ready`` takes the request into the class's holding
