@@ -352,3 +352,106 @@ on ``test_mode``) and synchronizer (``mte_sync``, ``mte_rst_sync``) is a
 wrapper module. SRAM read data are valid in the cycle after the read and
 only then; a read in the same cycle as a write to the same address returns
 the old word.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is 101.52 um by 192.24 um (aspect 1.89), with a core of 99.36 um by
+190.08 um. Its outline comes from the first placement of the first
+synthesis: the cells took 7,242 um2 once scan flops, spares, taps and sizing
+were in, and the four SRAMs 2,819 um2, so 10,061 um2 at 53% needs a core of
+18,980 um2. A width of 95 um would have needed a height over 2:1. The die is a
+whole number of 0.432 um steps wide (sites, M3 and M5 tracks) and of 2.16 um
+steps tall (rows, M4 tracks), so the top can place every copy on its grid.
+
+The SRAMs stand in two columns along the side edges, from the south:
+
+======  =========  ===============================  =====================
+column  rotation   SRAMs, south to north            pins face
+======  =========  ===============================  =====================
+east    R0         256x128 data, 256x64 stack       west, into the core
+west    MY         256x32 tags, 128x64 type cache   east, into the core
+======  =========  ===============================  =====================
+
+The bank's logic sits between its data and tag SRAMs next to the south pins,
+the stack beside its SRAM and the header parser beside the type cache, with
+the contexts and extractor in the middle column. Each column starts on an
+M4 track so the SRAM pins land on tracks; the keep-out around each SRAM is
+2.16 um and row pieces under 14 um are dropped. Every port is on the south
+edge on M3 and M5, ``clk`` at its middle and the other 684 between the two
+bottom SRAMs, which block M1 to M4 beneath them. Signal routing uses M2 to
+M5.
+
+Top
+~~~
+
+The eight slices stand in one row, unrotated, above a 38.88 um logic strip
+along the south edge, all with their pins facing it. The channels between
+slices are 10.368 um (the limit is 12 um) and hold no rows. The die is
+911.52 um by 233.28 um. The strip holds the AXI and barrier registers under
+their pins, the per-slice broadcast and request registers beside each slice,
+the crossbar and arbiter at the centre, and the APB block, registers and
+synchronizers at the west end beside the APB pins. South pins are placed by
+the frozen order of the interface specification, each bus from bit 0 at the
+west, on M5; APB, scan, clocks and resets are on the west edge on M4. Signal
+routing uses M2 to M7.
+
+Power grid
+~~~~~~~~~~
+
+=====  ===============================  =====================================
+level  layers                           role
+=====  ===============================  =====================================
+slice  M1, M2 rails                     standard-cell rows
+slice  M5 straps, 0.12 um at 3.456 um   over the whole core and every SRAM,
+                                        joined to the SRAMs' M4 supply pins;
+                                        the slice's supply pins
+top    M5 straps in the strip           rows of the strip
+top    M6 straps, 0.288 um at 8.64 um   over the die, joined to the slices'
+                                        M5 pins
+top    M7 straps, 0.544 um at 17.28 um  the top's supply pins; V6 cuts at a
+                                        0.078 um pitch to keep V6 spacing
+=====  ===============================  =====================================
+
+The 3.456 um M5 pitch puts at least two straps of each net over the narrowest
+SRAM (8.36 um). The static-drop budget of 3% is shared as 1.0% inside the
+slice (from its M5 pins) and 1.9% at the top (from its M7 pins), with each
+SRAM counted at 2 mW and the 256x128 one at 4 mW.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+Synthesis maps every flop to DFFHQN (LVT) and keeps the RTL's clock gates;
+after the floorplan each flop is replaced by the SDFH of the same drive and
+name, on ``scan_en``. After global placement the chains are stitched by
+location: two per slice, and at the top chains 0 to 15 run through the slices
+and on through the top's ``clk`` flops of the same stripe, with a DLLx1
+lockup latch after each slice; chain 16 takes the ``pclk`` flops. Chains
+invert at every flop, since SDFH has only QN. A flop that feeds only another
+flop's D, as in a synchronizer, is chained right before it. ``scan_out`` is an
+AND of the last flop with ``scan_en``.
+
+Spare cells take about 3% of the cell area at each level, in clusters on a
+grid of under 22 um pitch, placed after global placement. A cluster holds
+NAND2, NOR2, INV, AND2, OR2, AOI22, AO22 and SDFH, plus a TIELO; ASAP7 has no
+MUX2 cell, so an AO22 with the cluster's inverter stands in for one. The SDFH
+spares are clocked and chained with D tied low. Two extra clusters of four
+sets sit beside the arbiter at the top. Every constant output has a tie cell
+of its own, so ``sts_spill_seen`` is a TIELO that b0 can cut above M1.
+
+Clocking
+--------
+
+``clk`` enters each slice at the middle of its south edge and the slice
+builds its own tree from that pin, LVT buffers, with clock gates balanced
+into it. At the top ``clk`` enters on the west edge; one balanced tree feeds
+the top's registers, port registers included, and the eight slice clock
+pins, the slice pins early by the slice's insertion delay from its timing
+view, so slice flops and top registers see one latency. Sign-off counts port
+budgets from the mean clock arrival at the top's registers and wants each
+port register within 30 ps (5%) of that mean. ``pclk`` has a tree of its own
+at the APB block. The clock trees are not built yet: the figures in the
+README are from placement with ideal clocks.
