@@ -452,6 +452,6 @@ the top's registers, port registers included, and the eight slice clock
 pins, the slice pins early by the slice's insertion delay from its timing
 view, so slice flops and top registers see one latency. Sign-off counts port
 budgets from the mean clock arrival at the top's registers and wants each
-port register within 30 ps (5%) of that mean. ``pclk`` has a tree of its own
+port register within 50 ps (5% of the period) of that mean. ``pclk`` has a tree of its own
 at the APB block. The clock trees are not built yet: the figures in the
 README are from placement with ideal clocks.
