@@ -45,14 +45,20 @@ module mte_slice_tb;
   localparam int SET_SEND_RATE     = 10;
   localparam int SET_READ_ERROR    = 11;
   localparam int SET_WRITE_ERROR   = 12;
+  localparam int SET_WRITE_LIMIT   = 13;
 
   localparam int CASE_ENTRIES     = 16384;
   localparam int QUIET_CYCLES     = 8;
   localparam int SETTLE_CYCLES    = 64;
   localparam longint ABORT_TOLERANCE = 6;
   localparam longint SPILL_TOLERANCE = 6;
+  localparam longint DRAIN_TOLERANCE = 4;
+  localparam int READ_CLASSES     = 5;
+  localparam int WRITE_CLASSES    = 2;
+  localparam longint PORT_DWELL      = 8;
   localparam longint HISTORY         = 64;
   localparam int MAX_FAILURES     = 8;
+  localparam longint ADDRESS_MASK    = 64'hffff_ffff_ffff;
 
   // CLOCK
   real  period_ns;
@@ -196,6 +202,7 @@ module mte_slice_tb;
   int send_rate;
   int read_error_index;
   int write_error_index;
+  int write_limit;
 
   // configuration mirror
   logic [31:0] cfg_copy [0:11];
@@ -220,6 +227,20 @@ module mte_slice_tb;
   logic [3:0]  read_pending_length;
   logic        read_pending_header;
 
+  // presented reads not yet granted: grants to other reads since last presented
+  bit     read_waiting [32];
+  int     read_passed  [32];
+
+  // request on each port in the last cycle, and the last grant
+  bit          read_shown;
+  logic [4:0]  read_shown_tag;
+  longint      read_shown_from;
+  longint      read_grant_cycle;
+  bit          write_shown;
+  logic [4:0]  write_shown_tag;
+  longint      write_shown_from;
+  longint      write_grant_cycle;
+
   // outstanding writes by tag
   bit           write_busy    [32];
   bit           write_done    [32];
@@ -234,6 +255,8 @@ module mte_slice_tb;
   logic [4:0]   write_pending_tag;
   logic [47:0]  write_pending_address;
   logic [127:0] write_pending_data;
+  bit           write_waiting [32];
+  int           write_passed  [32];
 
   // reference ports
   logic [47:0] inject_queue [$];
@@ -262,8 +285,11 @@ module mte_slice_tb;
   bit     written_line [longint];
   longint read_log_address [$];
   int     read_log_beats [$];
+  bit     read_log_header [$];
   longint write_log_address [$];
   bit     drained_must_be_low;
+  bit     drain_watch;
+  longint drain_cycle;
   bit     error_seen;
   longint drained_low_from;
   int     reset_cycles;
@@ -376,6 +402,10 @@ module mte_slice_tb;
     return line[2:0] == slice_id;
   endfunction
 
+  function automatic longint type_base();
+    return longint'({cfg_copy[7][15:0], cfg_copy[6][31:3], 3'd0});
+  endfunction
+
   function automatic bit inside_own_spill(input longint address, input longint bytes);
     return (address >= spill_own_base()) && (address + bytes <= spill_own_base() + spill_size());
   endfunction
@@ -385,6 +415,14 @@ module mte_slice_tb;
       if (read_busy[tag])
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  function automatic int writes_busy();
+    int count;
+    count = 0;
+    for (int tag = 0; tag < 32; tag++)
+      count += int'(write_busy[tag]);
+    return count;
   endfunction
 
   function automatic bit any_write_busy();
@@ -446,6 +484,73 @@ module mte_slice_tb;
                        mwr_addr, read_address[tag], tag, read_granted[tag]));
   endtask
 
+  // PORT ORDER
+  // The port moves to the next waiting class at each grant or after eight
+  // cycles without one. A grant enters a flop and the port leaves one, so the
+  // port changes in the second cycle after a grant, and never otherwise
+  // before a request has been shown for eight cycles. While a presented
+  // request is off the port every other class is granted at most once, plus
+  // one grant already on its way.
+  task automatic note_presented(input longint now);
+    if (mrd_gnt)
+      read_grant_cycle = now;
+    if (mwr_gnt)
+      write_grant_cycle = now;
+    if (read_shown && !(mrd_valid && mrd_tag == read_shown_tag) && !discarding &&
+        now != read_grant_cycle + 2 && now - read_shown_from < PORT_DWELL)
+      fail($sformatf("read tag %0d replaced after %0d cycles, with no grant two cycles before", read_shown_tag,
+                     now - read_shown_from));
+    if (write_shown && !(mwr_valid && mwr_tag == write_shown_tag) && !discarding &&
+        now != write_grant_cycle + 2 && now - write_shown_from < PORT_DWELL)
+      fail($sformatf("write tag %0d replaced after %0d cycles, with no grant two cycles before", write_shown_tag,
+                     now - write_shown_from));
+    if (mrd_valid && !(read_shown && mrd_tag == read_shown_tag))
+      read_shown_from = now;
+    if (mwr_valid && !(write_shown && mwr_tag == write_shown_tag))
+      write_shown_from = now;
+    read_shown = mrd_valid;
+    read_shown_tag = mrd_tag;
+    write_shown = mwr_valid;
+    write_shown_tag = mwr_tag;
+
+    if (discarding)
+      return;
+    if (mrd_valid && !read_busy[mrd_tag]) begin
+      read_waiting[mrd_tag] = 1'b1;
+      read_passed[mrd_tag] = 0;
+    end
+    if (mwr_valid && !write_busy[mwr_tag]) begin
+      write_waiting[mwr_tag] = 1'b1;
+      write_passed[mwr_tag] = 0;
+    end
+  endtask
+
+  task automatic count_passed_read(input logic [4:0] granted);
+    read_waiting[granted] = 1'b0;
+    if (discarding)
+      return;
+    for (int tag = 0; tag < 32; tag++)
+      if (read_waiting[tag] && tag != int'(granted)) begin
+        read_passed[tag]++;
+        if (read_passed[tag] == READ_CLASSES + 1)
+          fail($sformatf("read tag %0d waits while %0d other reads were granted since it was last presented",
+                         tag, read_passed[tag]));
+      end
+  endtask
+
+  task automatic count_passed_write(input logic [4:0] granted);
+    write_waiting[granted] = 1'b0;
+    if (discarding)
+      return;
+    for (int tag = 0; tag < 32; tag++)
+      if (write_waiting[tag] && tag != int'(granted)) begin
+        write_passed[tag]++;
+        if (write_passed[tag] == WRITE_CLASSES + 1)
+          fail($sformatf("write tag %0d waits while %0d other writes were granted since it was last presented",
+                         tag, write_passed[tag]));
+      end
+  endtask
+
   // GRANTS
   task automatic issue_read(input logic [4:0] tag, input logic [47:0] address, input logic [3:0] length,
                             input logic header, input longint port_cycle);
@@ -458,6 +563,7 @@ module mte_slice_tb;
         fail($sformatf("read %h issued while write %h is outstanding", address, write_address[other]));
     mrd_gnt <= 1'b1;
     mrd_gnt_tag <= tag;
+    count_passed_read(tag);
     last_read_grant = port_cycle;
     phase_reads++;
     read_busy[tag] = 1'b1;
@@ -470,6 +576,7 @@ module mte_slice_tb;
     read_error[tag] = (phase_reads == read_error_index);
     read_log_address.push_back(start);
     read_log_beats.push_back(int'(length) + 1);
+    read_log_header.push_back(header);
     if (header)
       header_count[start] = header_count.exists(start) ? header_count[start] + 1 : 1;
   endtask
@@ -485,6 +592,7 @@ module mte_slice_tb;
         fail($sformatf("write %h issued while read %h is outstanding", address, read_address[other]));
     mwr_gnt <= 1'b1;
     mwr_gnt_tag <= tag;
+    count_passed_write(tag);
     last_write_grant = port_cycle;
     phase_writes++;
     write_busy[tag] = 1'b1;
@@ -531,8 +639,9 @@ module mte_slice_tb;
       end
     end
 
-    // writes
-    if (mwr_valid && now + longint'(grant_delay) >= last_write_grant + 4 && chance(grant_rate)) begin
+    // writes, at most write_limit outstanding when it is set
+    if (mwr_valid && now + longint'(grant_delay) >= last_write_grant + 4 && chance(grant_rate) &&
+        (write_limit == 0 || writes_busy() + int'(write_pending) < write_limit)) begin
       if (grant_delay == 1)
         issue_write(mwr_tag, mwr_addr, mwr_data, now + 1);
       else begin
@@ -733,6 +842,12 @@ module mte_slice_tb;
       fail("sts_error fell before the next start");
     if (drained_must_be_low && now >= drained_low_from && sts_drained)
       fail("sts_drained before any drain of this run");
+
+    // the dirty lines that a drain still has to write back are writes in the slice
+    if (drain_watch && sts_drained)
+      drain_watch = 1'b0;
+    if (drain_watch && now >= drain_cycle + DRAIN_TOLERANCE && sts_idle)
+      fail($sformatf("sts_idle during the drain requested at cycle %0d, before sts_drained", drain_cycle));
     if (discarding && now >= abort_cycle + ABORT_TOLERANCE && (mrd_valid || mwr_valid || xo_valid))
       fail($sformatf("request or reference after abort (read %b write %b xo %b)", mrd_valid, mwr_valid, xo_valid));
 
@@ -799,7 +914,14 @@ module mte_slice_tb;
       read_done[tag] = 1'b0;
       write_busy[tag] = 1'b0;
       write_done[tag] = 1'b0;
+      read_waiting[tag] = 1'b0;
+      write_waiting[tag] = 1'b0;
     end
+    drain_watch = 1'b0;
+    read_shown = 1'b0;
+    write_shown = 1'b0;
+    read_grant_cycle = -8;
+    write_grant_cycle = -8;
     read_current = -1;
     read_pending = 1'b0;
     write_pending = 1'b0;
@@ -859,6 +981,7 @@ module mte_slice_tb;
         check_read_request(now);
       if (mwr_valid)
         check_write_request(now);
+      note_presented(now);
       check_status(now);
       move_references(now);
       retire_responses();
@@ -905,6 +1028,7 @@ module mte_slice_tb;
     written_line.delete();
     read_log_address.delete();
     read_log_beats.delete();
+    read_log_header.delete();
     write_log_address.delete();
     expect_marked = 0;
     expect_dropped = 0;
@@ -925,6 +1049,7 @@ module mte_slice_tb;
     error_seen = 1'b0;
     drained_must_be_low = 1'b1;
     drained_low_from = cycle + 8;
+    drain_watch = 1'b0;
   endtask
 
   function automatic bit transfers_quiet();
@@ -977,6 +1102,14 @@ module mte_slice_tb;
     logic [127:0] line;
     logic [127:0] expected;
     int lines_checked;
+    bit allowed [longint];
+    longint object;
+    longint type_index;
+    longint entry;
+    longint references;
+    longint beat_address;
+    int stray;
+    longint first_stray;
 
     // counts
     if (phase_marked != expect_marked)
@@ -1025,6 +1158,36 @@ module mte_slice_tb;
     foreach (header_count[address])
       if (header_count[address] != 0)
         fail($sformatf("header beat %h read %0d times more than the marked objects in it", address, header_count[address]));
+
+    // Reference words are read only for a marked object, so every other read
+    // beat holds reference words or the type entry of an object the model marks,
+    // a bitmap line of this slice (checked at the request) or its own spill area.
+    foreach (expect_line[line_address])
+      for (int bit_index = 0; bit_index < 128; bit_index++)
+        if (expect_line[line_address][bit_index]) begin
+          object = heap_base() + 1024 * ((line_address - bitmap_base()) >>> 4) + 8 * bit_index;
+          type_index = longint'(read_word(object) & 64'hffff_ffff);
+          entry = (type_base() + 8 * type_index) & ADDRESS_MASK;
+          references = longint'(read_word(entry) & 64'hffff);
+          allowed[entry & ~longint'(31)] = 1'b1;
+          for (longint word = object - 8 * references; word < object; word += 8)
+            allowed[word & ADDRESS_MASK & ~longint'(31)] = 1'b1;
+        end
+    stray = 0;
+    first_stray = 0;
+    foreach (read_log_address[j])
+      if (!read_log_header[j])
+        for (int beat = 0; beat < read_log_beats[j]; beat++) begin
+          beat_address = read_log_address[j] + 32 * beat;
+          if (!overlaps(beat_address, 32, bitmap_base(), bitmap_end() - bitmap_base()) &&
+              !inside_own_spill(beat_address, 32) && !allowed.exists(beat_address)) begin
+            if (stray == 0)
+              first_stray = beat_address;
+            stray++;
+          end
+        end
+    if (stray != 0)
+      fail($sformatf("%0d read beats (first %h) hold no reference word or type entry of a marked object", stray, first_stray));
 
     // fills and write-backs of chosen lines
     foreach (expect_fill_address[i]) begin
@@ -1099,6 +1262,7 @@ module mte_slice_tb;
     send_rate = 100;
     read_error_index = 0;
     write_error_index = 0;
+    write_limit = 0;
     for (int i = 0; i < 12; i++)
       cfg_copy[i] = 32'd0;
     cfg_copy[11] = 32'd16;
@@ -1196,6 +1360,7 @@ module mte_slice_tb;
             SET_SEND_RATE:     send_rate = int'(data);
             SET_READ_ERROR:    read_error_index = int'(data);
             SET_WRITE_ERROR:   write_error_index = int'(data);
+            SET_WRITE_LIMIT:   write_limit = int'(data);
             default:           fail($sformatf("unknown setting %0d", argument));
           endcase
 
@@ -1238,6 +1403,8 @@ module mte_slice_tb;
 
         OP_DRAIN: begin
           drained_must_be_low = 1'b0;
+          drain_watch = 1'b1;
+          drain_cycle = cycle;
           ctl_drain = 1'b1;
           next_cycle();
           ctl_drain = 1'b0;
@@ -1254,6 +1421,11 @@ module mte_slice_tb;
           discarding = 1'b1;
           abort_cycle = cycle;
           drained_must_be_low = 1'b0;
+          drain_watch = 1'b0;
+          for (int tag = 0; tag < 32; tag++) begin
+            read_waiting[tag] = 1'b0;
+            write_waiting[tag] = 1'b0;
+          end
           // sts_spilling ends with the abort; checked again from the next start
           spill_history_from = 1 << 30;
           ctl_abort = 1'b1;
@@ -1269,6 +1441,7 @@ module mte_slice_tb;
         OP_RESET: begin
           rst_n = 1'b0;
           drained_must_be_low = 1'b0;
+          drain_watch = 1'b0;
           repeat (int'(data))
             next_cycle();
           for (int i = 0; i < 12; i++)

@@ -58,6 +58,7 @@ SET_CREDIT_DELAY = 9
 SET_SEND_RATE = 10
 SET_READ_ERROR = 11
 SET_WRITE_ERROR = 12
+SET_WRITE_LIMIT = 13
 
 AT_LEAST = 1 << 32
 CASE_ENTRIES = 16384
@@ -305,6 +306,30 @@ def leaf_types(rng, type_base):
     return table
 
 
+def line_index(reference):
+    return (reference >> 13) & 0xFF
+
+
+def own_line_leaves(heap, kilobytes):
+    """One new leaf in each of the given own kilobytes, that is one per bitmap line."""
+    return [heap.leaf(kilobyte=k) for k in kilobytes]
+
+
+def by_index_weight(references, descending=False):
+    """References grouped by the number of ones in their cache index, fewest first.
+
+    A cache address bit stuck at 0 makes index i share the entry of i with that
+    bit cleared, which has one 1 fewer; filling the groups in turn puts the
+    line that the stuck bit aliases into the cache before its alias is looked up.
+    """
+    groups = [[] for _ in range(9)]
+    for reference in references:
+        groups[bin(line_index(reference)).count("1")].append(reference)
+    if descending:
+        groups.reverse()
+    return [group for group in groups if group]
+
+
 # RANDOM OBJECT GRAPHS
 def random_graph(heap, table, rng, count, first_type=1, type_count=32, own_share=70, foreign_share=15):
     for t in range(first_type, first_type + type_count):
@@ -453,6 +478,32 @@ def case_bank_order():
     script.gap(230)
     script.inject(roots[12:])
     result = expected_result(heap, roots, layout, layout["type_base"])
+    script.finish(result)
+
+    # Every cache index with two tags: the lines of the lower 2 MB, then those
+    # of the upper 2 MB on the same indices (each evicts a dirty line), then the
+    # lower ones again, which must come back from memory with their first marks.
+    # Each group waits for the one before, so a line is cached before a line
+    # of another index that could share its tag, data or valid and dirty bits.
+    script.note("index sweep")
+    script.set(SET_READ_LATENCY, 60)
+    script.set(SET_WRITE_LATENCY, 60)
+    script.set(SET_READ_JITTER, 20)
+    script.set(SET_WRITE_JITTER, 20)
+    script.clear(layout["bitmap_base"], layout["bitmap_size"])
+    script.start()
+    lower = [k for k in own if k < 2048]
+    upper = [k for k in own if k >= 2048]
+    assert len(lower) == 256 and len(upper) == 256
+    first = own_line_leaves(heap, lower)
+    second = own_line_leaves(heap, upper)
+    third = own_line_leaves(heap, lower)
+    for group in [first] + by_index_weight(second) + by_index_weight(third, descending=True):
+        script.inject(group)
+        script.add(OP_WAIT_TESTED)
+    result = expected_result(heap, first + second + third, layout, layout["type_base"])
+    for reference in first[:8]:
+        script.add(OP_EXP_WRITES, line_of(layout, reference), AT_LEAST | 2)
     script.finish(result)
     return script
 
@@ -746,6 +797,28 @@ def case_abort():
     script.inject(roots)
     script.add(OP_WAIT_MARKED, 0, result["marked"] // 3)
     script.add(OP_ABORT)
+
+    # Abort while a drain write-back waits at the port with a low, a middle and
+    # a high tag: the top grants only as many writes as the limit allows, and
+    # the gap leaves the drain, about one line in ten cycles, time to reach it.
+    script.set(SET_READ_LATENCY, 60)
+    script.set(SET_WRITE_LATENCY, 900)
+    script.set(SET_GRANT_RATE, 100)
+    for limit in (3, 18, 30):
+        script.note("drain abort %d" % limit)
+        script.clear(layout["bitmap_base"], layout["bitmap_size"])
+        script.start()
+        script.inject(own_line_leaves(heap, heap.own_kilobytes()))
+        script.add(OP_QUIET)
+        script.set(SET_WRITE_LIMIT, limit)
+        script.add(OP_DRAIN)
+        script.gap(16 * limit + 300)
+        script.add(OP_ABORT)
+        script.set(SET_WRITE_LIMIT, 0)
+    script.set(SET_READ_LATENCY, 200)
+    script.set(SET_WRITE_LATENCY, 200)
+    script.set(SET_GRANT_RATE, 70)
+
     script.note("after abort")
     script.clear(layout["bitmap_base"], layout["bitmap_size"])
     script.start()
@@ -758,6 +831,18 @@ def case_reset():
     rng, layout, heap, roots = workload_heap(17, 5, 0x0003_0040_6000, 260)
     script = Script("reset")
     begin(script, layout, 5, settings=[(SET_READ_JITTER, 60), (SET_GRANT_DELAY, 2)])
+
+    # a reset in a run with a dirty line on every cache index: none may be
+    # left dirty, or the drain of a later run cannot end
+    dirty_layout = make_layout(0x0003_0200_0000, 2 * MB, 5)
+    dirty_heap = Heap(5, dirty_layout["heap_base"], 2 * MB, rng)
+    script.note("dirty reset")
+    script.configure(dirty_layout, 16)
+    script.start()
+    script.inject(own_line_leaves(dirty_heap, dirty_heap.own_kilobytes()))
+    script.add(OP_WAIT_TESTED)
+    script.reset(6)
+    script.configure(layout, 16)
     script.memory(heap.words)
     result = expected_result(heap, roots, layout, layout["type_base"])
     script.note("reset")
