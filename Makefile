@@ -153,3 +153,29 @@ clean:
 	rm -rf $(BUILD)/slice $(BUILD)/top
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# Function at both levels (bench, coverage, mutants), the slice's flow through
+# placement with its target check and equivalence, and the early sign-off of
+# both levels: the top's on its synthesized netlist over the placed slice's
+# views. Each sign-off run writes to a folder of its own.
+SIGNOFF_JOBS ?= 8
+ci: lint
+	signoff run signoff/mte_slice.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
+	signoff run signoff/mte_top.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
+	$(MAKE) place-slice check-slice eqcheck-slice views-slice synth-top
+	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
+	signoff run signoff/mte_top.toml --early $(BUILD)/top/synth.v \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
+
+.PHONY: ci
+
+# Respin hook of the top: the kept flops and their setup slack
+hook-top: $(BUILD)/top/3_4_placed.odb
+	FLOW_DESIGN=mte_top FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$< FLOW_REPORT=$(BUILD)/top/hook.rpt \
+	  $(call layout,4,$(BUILD)/top/hook.log,flow/report_hook.tcl); status=$$?; cat $(BUILD)/top/hook.rpt; exit $$status
+
+.PHONY: hook-top

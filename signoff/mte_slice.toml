@@ -60,7 +60,7 @@ name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops take their scan twins after the floorplan and are stitched by location after placement"
+reason = "the flops take their scan twins after the floorplan and are stitched by location after placement; test_mode opens the clock gates and bypasses the reset synchronizers only in test"

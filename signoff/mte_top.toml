@@ -43,7 +43,7 @@ names = ["scan_lockup_*"]
 reason = "each holds a slice's last scan bit through the top's capture edge in shift"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops take their scan twins after the floorplan and are stitched by location after placement"
+reason = "the flops take their scan twins after the floorplan and are stitched by location after placement; test_mode opens the clock gates and bypasses the reset synchronizers only in test"
