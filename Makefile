@@ -179,3 +179,23 @@ hook-top: $(BUILD)/top/3_4_placed.odb
 	  $(call layout,4,$(BUILD)/top/hook.log,flow/report_hook.tcl); status=$$?; cat $(BUILD)/top/hook.rpt; exit $$status
 
 .PHONY: hook-top
+
+# Layout pictures for the documents (OpenROAD's viewer, without a display)
+SRAM_LEF_LIST := $(SRAM_LEFS)
+pictures: $(BUILD)/slice/3_4_placed.odb $(BUILD)/top/3_4_placed.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SRAM_LEF_LIST)" PICTURE_DEF=$(BUILD)/slice/3_4_placed.def \
+	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/images/mte_slice_placed.png \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/slice/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BUILD)/slice/mte_slice.lef" PICTURE_DEF=$(BUILD)/top/3_4_placed.def \
+	  PICTURE_RESOLUTION=1.0 PICTURE_PNG=doc/images/mte_top_placed.png \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/top/picture.log 2>&1
+
+.PHONY: pictures
+
+# SLVT share of each placed level
+vt-share: $(BUILD)/slice/3_4_placed.odb $(BUILD)/top/3_4_placed.odb
+	python3 scripts/vt_share.py $(BUILD)/slice/3_4_placed.v
+	python3 scripts/vt_share.py $(BUILD)/top/3_4_placed.v
+
+.PHONY: vt-share
