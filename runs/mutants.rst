@@ -1,0 +1,25 @@
+Mutation checks
+===============
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic; the
+benches must catch 85% and 70%.
+
+Slice (run 7, 4ceb637): 24 of 30 and 15 of 20, so the first bar failed. The
+survivors included a miss-slot fill bit stuck (9), a tag SRAM address bit
+stuck (14), a write tag never freed (23), a dirty bit cleared with the wrong
+mask (25), the read port not holding its request (97), ``bank_idle``
+ignoring the drain (100) and dirty bits not cleared by reset (110). The slice
+bench gained four checks (reads only for marked objects, requests held on the
+port until a grant or eight cycles, classes served in turn, no idle during a
+drain) and three kinds of stimulus (a sweep over all 256 cache indices in
+both halves of 4 MB, a reset with every line dirty, aborts with a drain write
+waiting at the port). Run 8 (3e628bb): 28 of 30 and 18 of 20, passing.
+
+The four survivors of run 8 change nothing at the ports under legal inputs:
+read tags 24 and 27 are never used (at most 22 reads are outstanding and tags
+are taken lowest first), the ``inflight`` term of ``trav_idle`` is implied by
+its ``busy`` term, and the spill-sum clock gate with ``test_mode`` inverted
+loads the same value one cycle earlier, outside any run.
+
+Top (run 9, 4ceb637): 24 of 30, control passing. The survivors are being
+answered by the top bench in the same way.

@@ -1,0 +1,102 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup slack at SS with
+ideal clocks and placement parasitics unless a row says otherwise; no run has
+reached the clock tree or global routing yet, so hold, overflow and DRC are
+not measured. Each run's record is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - slice
+     - 029a157 without the reset register
+     - detailed placement
+     - -107.8
+     - -188,147
+     - not run
+     - not run
+     - not run
+     - 10,076 (53%)
+     - first_placement.rst
+   * - 2
+     - slice
+     - 029a157
+     - detailed placement
+     - +65.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,042 (53%)
+     - first_placement.rst
+   * - 3
+     - slice
+     - a8bd0ca
+     - detailed placement
+     - +27.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,104 (53.5%)
+     - placement_a8bd0ca.rst
+   * - 4
+     - top
+     - a8bd0ca
+     - detailed placement
+     - -27.9
+     - -314.7
+     - not run
+     - not run
+     - not run
+     - 164,233 (78.1%)
+     - placement_a8bd0ca.rst
+
+Function and throughput runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - what
+     - result
+     - record
+   * - 5
+     - 029a157
+     - top bench ``workload``
+     - 4.24 cycles per object (target 4.0); CTX_LIMIT 8: 6.75
+     - throughput.rst
+   * - 6
+     - 4e31a7f
+     - top bench ``workload`` after the type-beat fill and drain ids
+     - 3.58 cycles per object; CTX_LIMIT 8: 5.95
+     - throughput.rst
+   * - 7
+     - 4ceb637
+     - sign-off mutants, slice
+     - 24 of 30 (85% needed), control 15 of 20
+     - mutants.rst
+   * - 8
+     - 3e628bb
+     - sign-off mutants, slice, with the new checks
+     - 28 of 30, control 18 of 20
+     - mutants.rst
+   * - 9
+     - 4ceb637
+     - sign-off mutants, top
+     - 24 of 30, control passed
+     - mutants.rst
