@@ -8,9 +8,14 @@ foreach lef [split $::env(PICTURE_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros, with the supply straps but not the rails
+# Cells and macros; the rails and lower layers are hidden, and more where
+# the level's straps would cover its cells
+set hidden {M1 M2 M3 M4 V1 V2 V3 V4}
+if {[info exists ::env(PICTURE_HIDE)]} {
+    set hidden $::env(PICTURE_HIDE)
+}
 set options {}
-foreach layer {M1 M2 M3 M4 V1 V2 V3 V4} {
+foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
