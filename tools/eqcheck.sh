@@ -5,6 +5,7 @@ netlist=$3
 stages=$4
 macro_libs=$5
 rtl=$6
+golden_x=${7:-free}
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # eqcheck refuses paths through links and inputs in its own folder
@@ -12,13 +13,33 @@ work=$(realpath -m "$2")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# The spare cells drive nothing but the scan inputs of their chains, which
-# scan_en = 0 leaves unread: the copy leaves them out and ties their nets.
+# The spare cells drive nothing but the scan inputs of their chains and the
+# scan-out gates, which scan_en = 0 leaves unread: the copy leaves them out
+# and ties their nets. eqcheck pairs no register with a spare flop.
 awk '$1 == "wire" && $2 ~ /^spare_/ { name = $2; sub(/;$/, "", name); spare[name] = 1 }
      !skip && $1 ~ /_ASAP7_75t_/ && $2 ~ /^spare_/ { skip = 1 }
      $1 == "endmodule" { for (net in spare) print " assign " net " = 1'"'"'b0;" }
      !skip { print }
      skip && /\);[ \t]*$/ { skip = 0 }' "$netlist" > "$work/in/net.v"
+
+# A tied spare net that reached any pin but a scan input, or the gate of a
+# scan output, would hide logic from the check.
+misuse=$(awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / { cell = $2; text = "" }
+              cell != "" { text = text $0 }
+              cell != "" && /\);[ \t]*$/ {
+                  if (text !~ /\.Y\(scan_out\[/) {
+                      while (match(text, /\.[A-Za-z0-9]+\(spare_[^)]*\)/)) {
+                          pin = substr(text, RSTART + 1, RLENGTH - 1)
+                          text = substr(text, RSTART + RLENGTH)
+                          if (pin !~ /^SI\(/) print cell "." pin
+                      }
+                  }
+                  cell = ""
+              }' "$work/in/net.v")
+if [ -n "$misuse" ]; then
+    echo "eqcheck.sh: spare nets reach logic: $misuse" >&2
+    exit 5
+fi
 cp -r "$stages" "$work/in/stages"
 
 libs=""
@@ -40,6 +61,14 @@ done
 gatesyn ref --top "$top" $lib_flags --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl \
     > "$work/ref.log" 2>&1
 
+# Values that the RTL leaves open (x) are listed; under golden_x: free the
+# netlist has to agree whatever they hold, under dont_care they may take any
+# value, as in synthesis.
+undefined=$(awk '$1 ~ /^(x|z|undriven|full_case|parallel_case)$/' "$work/in/findings.txt" | tr '\n' ';')
+if [ -n "$undefined" ]; then
+    echo "eqcheck.sh: the RTL leaves values open ($undefined), golden_x: $golden_x"
+fi
+
 # Clocks of the level; with two, the pulse guard is left to sign-off's own
 # crossing check
 clocks="'clk'"
@@ -58,19 +87,19 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: ['$lib_list']
 mode: replace
-unset_registers: chosen_after_reset
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$clocks]
-reset: {rst_n: 0}
-reset_cycles: 8
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 3600
+budget_wall_s: 300
+trace_vcd: difference.vcd
 $rule
 EOF
 cd "$work"
+start=$(date +%s)
 eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
-tail -5 eqcheck.log
+grep "Verdict:" eqcheck.log || tail -5 eqcheck.log
+echo "eqcheck.sh: $top, exit ${status:-0} after $(($(date +%s) - start)) s"
 exit ${status:-0}

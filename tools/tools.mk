@@ -7,5 +7,5 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" "$(8
 layout = laypnr -exit -no_splash -threads $(1) -log $(2) $(3) > /dev/null
 
 # Equivalence of a layout's netlist with the RTL:
-# $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES_DIR,MACRO_LIBS,RTL_FILES)
-equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
+# $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES_DIR,MACRO_LIBS,RTL_FILES,GOLDEN_X)
+equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
