@@ -143,11 +143,15 @@ early: place-slice place-top
 
 eqcheck: eqcheck-slice eqcheck-top
 
+# The memory channels read their class tables at an index that can pass the
+# end (five classes under a three-bit index), where the RTL gives x: at the
+# slice such an x may take any value. The top's x are case defaults that no
+# select reaches, and its netlist has to agree whatever they hold.
 eqcheck-slice: $(BUILD)/slice/3_4_placed.odb
-	$(call equivalence,mte_slice,$(BUILD)/slice/eqcheck,$(BUILD)/slice/3_4_placed.v,$(BUILD)/slice/stages,$(SRAM_LIBS),$(SLICE_RTL))
+	$(call equivalence,mte_slice,$(BUILD)/slice/eqcheck,$(BUILD)/slice/3_4_placed.v,$(BUILD)/slice/stages,$(SRAM_LIBS),$(SLICE_RTL),dont_care)
 
 eqcheck-top: $(BUILD)/top/3_4_placed.odb
-	$(call equivalence,mte_top,$(BUILD)/top/eqcheck,$(BUILD)/top/3_4_placed.v,$(BUILD)/top/stages,$(BUILD)/slice/mte_slice_ss.lib,$(TOP_RTL))
+	$(call equivalence,mte_top,$(BUILD)/top/eqcheck,$(BUILD)/top/3_4_placed.v,$(BUILD)/top/stages,$(BUILD)/slice/mte_slice_ss.lib,$(TOP_RTL),free)
 
 clean:
 	rm -rf $(BUILD)/slice $(BUILD)/top
