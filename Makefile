@@ -159,20 +159,20 @@ clean:
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# Function at both levels (bench, coverage, mutants), the slice's flow through
-# placement with its target check and equivalence, and the early sign-off of
-# both levels: the top's on its synthesized netlist over the placed slice's
-# views. Each sign-off run writes to a folder of its own.
+# Function at both levels (bench, coverage, mutants), both levels' flow
+# through placement with the target checks, equivalence and the respin hook,
+# and the early sign-off of both levels on their placed layouts. Each
+# sign-off run writes to a folder of its own.
 SIGNOFF_JOBS ?= 8
 ci: lint
 	signoff run signoff/mte_slice.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 	signoff run signoff/mte_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
-	$(MAKE) place-slice check-slice eqcheck-slice views-slice synth-top
+	$(MAKE) place-slice check-slice eqcheck-slice place-top check-top eqcheck-top hook-top
 	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
-	signoff run signoff/mte_top.toml --early $(BUILD)/top/synth.v \
+	signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
 .PHONY: ci
