@@ -9,3 +9,8 @@ layout = laypnr -exit -no_splash -threads $(1) -log $(2) $(3) > /dev/null
 # Equivalence of a layout's netlist with the RTL:
 # $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES_DIR,MACRO_LIBS,RTL_FILES,GOLDEN_X)
 equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
+
+# Four-state simulation with its report lines shown; exits as the simulator does:
+# $(call simulate,TOP,THREADS,LOG,OPTIONS_AND_FILES)
+simulate = poppy sim $(4) --top $(1) --threads $(2) > $(3) 2>&1; status=$$?; \
+  grep -E "^(XCHECK|unknown:|note:|ERROR)|error:" $(3); exit $$status
