@@ -203,3 +203,40 @@ vt-share: $(BUILD)/slice/3_4_placed.odb $(BUILD)/top/3_4_placed.odb
 	python3 scripts/vt_share.py $(BUILD)/top/3_4_placed.v
 
 .PHONY: vt-share
+
+# RESET X CHECK
+# Four-state simulation of each level from X: both resets, then the clocks
+# with every input idle; no control output may be unknown after the release.
+# The RTL runs with the project's models, the placed netlists with the kit's
+# cell models (written under the netlists' cell names) and the SRAM models,
+# the top's netlist with the slice's. Run without -j: each simulation takes
+# XCHECK_THREADS threads.
+XCHECK_WORK ?= $(BUILD)/xcheck
+XCHECK_THREADS := 4
+XCHECK_CELLS := $(XCHECK_WORK)/cells.v
+SRAM_MODELS := $(filter tb/models/fakeram%,$(MODELS))
+SLICE_NETLIST := $(BUILD)/slice/3_4_placed.v
+TOP_NETLIST := $(BUILD)/top/3_4_placed.v
+
+xcheck: xcheck-slice-rtl xcheck-top-rtl xcheck-slice-gate xcheck-top-gate
+
+xcheck-slice-rtl:
+	@mkdir -p $(XCHECK_WORK)
+	$(call simulate,mte_slice_xcheck,$(XCHECK_THREADS),$(XCHECK_WORK)/slice_rtl.log,$(SLICE_RTL) $(MODELS) tests/xcheck/mte_slice_xcheck.sv)
+
+xcheck-top-rtl:
+	@mkdir -p $(XCHECK_WORK)
+	$(call simulate,mte_top_xcheck,$(XCHECK_THREADS),$(XCHECK_WORK)/top_rtl.log,$(COMMON_RTL) $(filter-out $(COMMON_RTL),$(SLICE_RTL)) $(filter-out $(COMMON_RTL),$(TOP_RTL)) $(MODELS) tests/xcheck/mte_top_xcheck.sv)
+
+# The kit's models are written again whenever the netlists change; a missing
+# netlist stops here.
+$(XCHECK_CELLS): FORCE
+	python3 scripts/xcheck_cells.py $(PLATFORM)/verilog/stdcell $@ $(SLICE_NETLIST) $(TOP_NETLIST)
+
+xcheck-slice-gate: $(XCHECK_CELLS)
+	$(call simulate,mte_slice_xcheck,$(XCHECK_THREADS),$(XCHECK_WORK)/slice_gate.log,-nospecify $(XCHECK_CELLS) $(SRAM_MODELS) $(SLICE_NETLIST) tests/xcheck/mte_slice_xcheck.sv)
+
+xcheck-top-gate: $(XCHECK_CELLS)
+	$(call simulate,mte_top_xcheck,$(XCHECK_THREADS),$(XCHECK_WORK)/top_gate.log,-nospecify $(XCHECK_CELLS) $(SRAM_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) tests/xcheck/mte_top_xcheck.sv)
+
+.PHONY: xcheck xcheck-slice-rtl xcheck-top-rtl xcheck-slice-gate xcheck-top-gate
