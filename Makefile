@@ -169,7 +169,8 @@ ci: lint
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 	signoff run signoff/mte_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
-	$(MAKE) place-slice check-slice eqcheck-slice place-top check-top eqcheck-top hook-top
+	$(MAKE) place-slice check-slice eqcheck-slice place-top check-top eqcheck-top hook-top vt-share
+	$(MAKE) xcheck
 	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
 	signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def \
