@@ -43,9 +43,10 @@ another; each names its run in [runs/runs.rst](runs/runs.rst).
   buffer, the stack's landing buffer and the memory interface's tag table are
   most of it. The top is 73% over its plan, mostly in the per-slice request
   and read-broadcast registers of the arbiter and the crossbar's queues.
-- The top's 28 ps setup miss after placement (fan-out of one arbiter flop,
-  no repair yet), and the top's mutation score; see
-  [signoff/pending](signoff/pending).
+- The top's 28 ps setup miss after placement (fan-out of one arbiter flop;
+  the placement stage runs no timing repair yet).
+- No whole sign-off run has been made, so nothing is listed in
+  `signoff/pending` yet; every check that CI runs passes.
 - The b0 respin, the hand-off views and the A0/B0 XOR.
 
 ## Building and testing
