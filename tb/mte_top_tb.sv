@@ -250,6 +250,11 @@ module mte_top_tb;
   int unsigned expected_marked, expected_dropped;
   int          image_count, line_count, beat_count, pre_start_count, bitmap_line_count;
   int unsigned case_read_latency, case_write_latency;
+  logic [47:0] type_once_low = '0;
+  logic [47:0] type_once_high = '0;
+  logic [47:0] progress_first = '0;
+  logic [47:0] progress_low = '0;
+  logic [47:0] progress_high = '0;
 
   // run state
   bit          run_irq_en = 0;
@@ -287,6 +292,11 @@ module mte_top_tb;
     case_read_latency = (cfg[15] == 0) ? 200 : int'(cfg[15]);
     case_write_latency = (cfg[16] == 0) ? 200 : int'(cfg[16]);
     bitmap_line_count = int'(cfg[18]);
+    type_once_low = cfg[19][47:0];
+    type_once_high = cfg[20][47:0];
+    progress_first = cfg[21][47:0];
+    progress_low = cfg[22][47:0];
+    progress_high = cfg[23][47:0];
     if (heap_limit <= heap_base || bitmap_line_count == 0)
       bench_fail($sformatf("case %s: configuration file missing or empty", name));
     if (image_count > IMAGE_DEPTH || line_count > LINE_DEPTH || beat_count > BEAT_DEPTH)
@@ -310,6 +320,8 @@ module mte_top_tb;
     check_bitmap_end = {bitmap_base[47:4], 4'h0} + 48'(16 * bitmap_line_count);
     check_spill_base = {spill_base[47:4], 4'h0};
     check_spill_size = {spill_size[31:4], 4'h0};
+    axi_check.set_layout(heap_base, heap_limit, type_base, root_base, root_count, type_once_low, type_once_high,
+                         progress_first, progress_low, progress_high);
     $display("CASE %s: %0d words, %0d objects expected marked, %0d dropped, %0d barrier beats",
              name, image_count, expected_marked, expected_dropped, beat_count);
   endtask
@@ -496,7 +508,22 @@ module mte_top_tb;
     if (wrong_lines > 0)
       bench_fail($sformatf("case %s: %0d bitmap lines differ from the model", case_name, wrong_lines));
 
-    // one fill for a line whose cache index no other line of the run uses (DR-1)
+    // each slice reads a type beat of the window once: no type of the case
+    // evicts another there, and a lookup next to a fill is parsed again
+    if (axi_check.type_reads_repeated() > 0)
+      bench_fail($sformatf("case %s: %0d type beats read more than once by one slice", case_name,
+                           axi_check.type_reads_repeated()));
+
+    // round robin at a bank: the marked chain went on while other sources
+    // kept its bank busy
+    if (progress_first != 0 && !(axi_check.progress_first_cycle != 0
+                                 && axi_check.progress_first_cycle < axi_check.progress_last_cycle))
+      bench_fail($sformatf("case %s: header read at %s at cycle %0d, not before the last read of the flood at %0d",
+                           case_name, hex48(progress_first), axi_check.progress_first_cycle,
+                           axi_check.progress_last_cycle));
+
+    // one fill for a line whose cache index no other line of the run uses,
+    // or that one reference alone tests (DR-1)
     foreach (single_fill[line_address]) begin
       if (axi_check.fill_count(line_address) > 1)
         bench_fail($sformatf("case %s: bitmap line %s filled %0d times", case_name, hex48(line_address),
@@ -713,7 +740,10 @@ module mte_top_tb;
     apb.write(CTX_LIMIT, 32'd16);
     apb.expect_value(CTX_LIMIT, 32'd16, "CTX_LIMIT 16");
 
-    // second run with another TYPE_BASE (DR-6); DONE left set for the next START
+    // second run with another TYPE_BASE (DR-6); DONE left set for the next
+    // START. Read latencies vary by a few cycles, so that header beats also
+    // arrive while a type entry is written into the cache.
+    memory.read_jitter = 7;
     run_case("typebase_a");
     load_case("typebase_b");
     program_case(0, 1'b1);
@@ -721,6 +751,7 @@ module mte_top_tb;
     start_run(1'b1, 1'b1);
     wait_end(100000);
     check_results(0);
+    memory.read_jitter = 0;
 
     // START and configuration while busy (DR-7, DR-9); IRQ_EN 0 for the run
     load_case("errors");
@@ -765,6 +796,33 @@ module mte_top_tb;
     real         offset;
 
     watchdog_cycles = 400000;
+
+    // rst_n alone while every slice parses again the headers that waited for
+    // its type fill: the bench holds the type reads and returns them together.
+    // Nothing may be read until the next START, and that run reads only its
+    // own areas.
+    load_case("reparse");
+    program_case();
+    clear_bitmap();
+    memory.hold_low = type_base;
+    memory.hold_high = type_base + 48'h1000;
+    memory.hold_active = 1;
+    start_run(1'b1, 1'b1);
+    begin
+      longint start;
+      start = cycle;
+      while (memory.held_count() < 8) begin
+        @(posedge clk);
+        if (cycle - start > 20000) bench_fail($sformatf("%0d type reads held, expected 8", memory.held_count()));
+      end
+    end
+    repeat (100) @(posedge clk);
+    memory.hold_active = 0;
+    repeat (12) @(posedge clk);
+    reset_core(2);
+    irq_must_be_low = 0;
+    rst_n = 1'b1;
+    repeat (100) @(posedge clk);
 
     // rst_n alone, an access in flight
     load_case("resets");
@@ -878,9 +936,9 @@ module mte_top_tb;
 
     // spill to memory and fill back
     run_case("spill_memory", 0, 4);
-    if (axi_check.spill_writes == 0 || axi_check.spill_reads == 0)
-      bench_fail($sformatf("spill_memory: %0d spill writes and %0d reads, expected both", axi_check.spill_writes,
-                           axi_check.spill_reads));
+    if (axi_check.spill_writes_by[0] == 0 || axi_check.spill_writes_by[3] == 0 || axi_check.spill_reads == 0)
+      bench_fail($sformatf("spill_memory: %0d and %0d spill writes by slices 0 and 3 and %0d reads, expected all",
+                           axi_check.spill_writes_by[0], axi_check.spill_writes_by[3], axi_check.spill_reads));
     if ((status_seen & STATUS_SPILL_ACTIVE) == 0) bench_fail("STATUS.SPILL_ACTIVE never read 1 during a memory spill");
 
     // spill area overflow stops the run with an error
@@ -969,10 +1027,44 @@ module mte_top_tb;
     repeat (300) @(posedge clk);
     memory.read_latency = 200;
     memory.read_jitter = 0;
+
+    // ABORT while the drain's write-backs wait for AWREADY: the dirty lines
+    // are dropped, so none may be written in the next run, which has its
+    // bitmap elsewhere
+    load_case("reparse");
+    program_case();
     clear_bitmap();
+    memory.awready_percent = 3;
     start_run(1'b1, 1'b1);
-    wait_end(100000);
-    check_results();
+    begin
+      longint start;
+      logic [31:0] data;
+      start = cycle;
+      while (m_axi_awvalid !== 1'b1) begin
+        @(posedge clk);
+        if (cycle - start > 100000) bench_fail("no drain write-back to abort");
+      end
+      repeat (40) @(posedge clk);
+      apb.write(CTRL, CTRL_ABORT | CTRL_IRQ_EN);
+      apb.read(STATUS, data);
+      while ((data & STATUS_BUSY) != 0) apb.read(STATUS, data);
+      if (memory.outstanding() != 0) bench_fail("BUSY clear after ABORT in the drain with AXI transactions outstanding");
+      if ((data & (STATUS_ERROR | STATUS_READ_ERROR | STATUS_WRITE_ERROR | STATUS_OVERFLOW)) != 0)
+        bench_fail($sformatf("STATUS 0x%03h after ABORT in the drain", data));
+    end
+    quiet = 1'b1;
+    barrier_closed = 1'b1;
+    memory.awready_percent = 100;
+    repeat (300) @(posedge clk);
+    run_case("errors");
+  endtask
+
+  task automatic test_bank();
+    watchdog_cycles = 200000;
+    run_case("bank");
+    run_case("fairness");
+    $display("fairness: chain tail read at cycle %0d, last flood read at cycle %0d", axi_check.progress_first_cycle,
+             axi_check.progress_last_cycle);
   endtask
 
   task automatic test_barrier();
@@ -1029,7 +1121,7 @@ module mte_top_tb;
       "registers":     test_registers();
       "resets":        test_resets();
       "spill":         test_spill();
-      "bank":          run_case("bank");
+      "bank":          test_bank();
       "cache":         run_case("cache");
       "barrier":       test_barrier();
       "errors":        test_errors();

@@ -65,21 +65,84 @@ module mte_top_tb_axi_checker
   logic [255:0] unpaired_data [$];
   logic [31:0]  unpaired_strobes [$];
 
+  // areas that a run may read, set by set_layout
+  logic [47:0]  heap_low = '0;           // lowest reference word of an object in the heap
+  logic [47:0]  heap_high = '0;
+  logic [47:0]  type_low = '0;
+  logic [47:0]  root_low = '0;
+  logic [47:0]  root_high = '0;
+  logic [47:0]  type_once_low = '0;      // type beats that each slice reads at most once
+  logic [47:0]  type_once_high = '0;
+  logic [47:0]  progress_first = '0;     // read before the last read of the progress area
+  logic [47:0]  progress_low = '0;
+  logic [47:0]  progress_high = '0;
+
   // per-run statistics, cleared by new_run
+  longint       cycle = 0;
   int unsigned  fills [logic [43:0]];
+  int unsigned  type_reads [logic [46:0]];
   int unsigned  ar_count = 0;
   int unsigned  aw_count = 0;
   int unsigned  spill_writes = 0;
   int unsigned  spill_reads = 0;
   int unsigned  bitmap_writes = 0;
+  int unsigned  spill_writes_by [8] = '{default: 0};
+  longint       progress_first_cycle = 0;
+  longint       progress_last_cycle = 0;
 
   function automatic void new_run();
     fills.delete();
+    type_reads.delete();
     ar_count = 0;
     aw_count = 0;
     spill_writes = 0;
     spill_reads = 0;
     bitmap_writes = 0;
+    spill_writes_by = '{default: 0};
+    progress_first_cycle = 0;
+    progress_last_cycle = 0;
+  endfunction
+
+  // Objects lie in the heap with up to 65,535 reference words below them;
+  // type entries follow TYPE_BASE for any 32-bit type.
+  function automatic void set_layout(logic [47:0] heap_base, logic [47:0] heap_limit, logic [47:0] type_base,
+                                     logic [47:0] root_base, logic [31:0] root_count, logic [47:0] once_low,
+                                     logic [47:0] once_high, logic [47:0] first, logic [47:0] low,
+                                     logic [47:0] high);
+    heap_low = ({heap_base[47:13], 13'h0} - 48'(8 * 65535)) & ~48'd31;
+    heap_high = {heap_limit[47:13], 13'h0};
+    type_low = {type_base[47:5], 5'h0};
+    root_low = {root_base[47:5], 5'h0};
+    root_high = root_low + ((48'(root_count) * 8 + 48'd31) & ~48'd31);
+    type_once_low = ({type_base[47:3], 3'h0} + 8 * once_low) & ~48'd31;
+    type_once_high = {type_base[47:3], 3'h0} + 8 * once_high;
+    progress_first = first;
+    progress_low = low;
+    progress_high = high;
+  endfunction
+
+  function automatic bit in_area(logic [47:0] first, logic [47:0] last, logic [47:0] low, logic [47:0] high);
+    return first >= low && last < high;
+  endfunction
+
+  // A read inside one of the run's areas; the engine has no reason to read
+  // anything else
+  function automatic bit read_expected(logic [47:0] first, logic [47:0] last);
+    return in_area(first, last, bitmap_base & ~48'd31, (bitmap_end + 48'd31) & ~48'd31)
+        || (spill_size != 0
+            && in_area(first, last, spill_base & ~48'd31, (spill_base + 48'(spill_size) * 8 + 48'd31) & ~48'd31))
+        || in_area(first, last, root_low, root_high)
+        || (first >= type_low && {1'b0, last} < {1'b0, type_low} + 49'h8_0000_0000)
+        || in_area(first, last, heap_low, heap_high);
+  endfunction
+
+  // A type beat read twice by one slice in the window of types that are four
+  // apart and share bits 6:0 with no other type of the case
+  function automatic int unsigned type_reads_repeated();
+    int unsigned repeated;
+    repeated = 0;
+    foreach (type_reads[key]) if (type_reads[key] > 1) repeated++;
+    return repeated;
   endfunction
 
   function automatic int unsigned fill_count(logic [47:0] line_address);
@@ -127,6 +190,16 @@ module mte_top_tb_axi_checker
     if (source < 4'd8 && read_ids.exists(arid) && read_ids[arid] > 0)
       bench_fail($sformatf("arid 0x%03h reused while a read with it is outstanding", arid));
     if (spill_size != 0 && araddr >= spill_base && araddr < spill_base + 48'(spill_size) * 8) spill_reads++;
+    if (heap_high != 0 && !read_expected(araddr, araddr + 48'(32 * (int'(arlen) + 1)) - 1))
+      bench_fail($sformatf("read of %0d beats at %s from source %0d lies outside the run's areas", arlen + 1,
+                           hex48(araddr), source));
+    if (source < 4'd8 && araddr >= type_once_low && araddr < type_once_high) begin
+      if (type_reads.exists({source, araddr[47:5]})) type_reads[{source, araddr[47:5]}]++;
+      else type_reads[{source, araddr[47:5]}] = 1;
+    end
+    if (progress_first != 0 && araddr == progress_first && progress_first_cycle == 0) progress_first_cycle = cycle;
+    if (progress_first != 0 && araddr < progress_high && araddr + 48'(32 * (int'(arlen) + 1)) > progress_low)
+      progress_last_cycle = cycle;
 
     // bitmap line of the reading slice (DR-5)
     record = '0;
@@ -176,6 +249,7 @@ module mte_top_tb_axi_checker
       bitmap_writes++;
     end else if (spill_size != 0 && awaddr >= area && awaddr < area + 48'(spill_size)) begin
       spill_writes++;
+      spill_writes_by[source[2:0]]++;
     end else begin
       bench_fail($sformatf("slice %0d writes %s outside the bitmap and its spill area", source, hex48(awaddr)));
     end
@@ -208,6 +282,7 @@ module mte_top_tb_axi_checker
 
   // CHECKS EACH CYCLE
   always @(posedge clk) begin
+    cycle++;
     if (!rst_n) begin
       low_cycles++;
       high_cycles = 0;

@@ -41,6 +41,7 @@ module mte_top_tb_memory
     logic [7:0]  len;
     logic [31:0] poison;     // 16-byte units that had a write in flight at acceptance
     logic [1:0]  resp;
+    logic        held;       // inside the hold window when accepted
   } read_t;
 
   typedef struct packed {
@@ -79,6 +80,11 @@ module mte_top_tb_memory
   logic [1:0]  read_error_resp = RESP_SLVERR;
   bit          write_error_armed = 0;
   logic [1:0]  write_error_resp = RESP_SLVERR;
+
+  // reads accepted in the window wait until hold_active falls
+  bit          hold_active = 0;
+  logic [47:0] hold_low = '0;
+  logic [47:0] hold_high = '0;
 
   // STATE
   logic [255:0]   store [logic [42:0]];
@@ -131,6 +137,13 @@ module mte_top_tb_memory
     store[address[47:5]] = line;
   endfunction
 
+  function automatic int unsigned held_count();
+    int unsigned count;
+    count = 0;
+    foreach (reads[i]) if (reads[i].held) count++;
+    return count;
+  endfunction
+
   function automatic int unsigned outstanding();
     return reads.size() + int'(burst_active) + write_addresses.size() + writes.size() + int'(bvalid);
   endfunction
@@ -170,6 +183,7 @@ module mte_top_tb_memory
     request.due = request.earliest + 64'(random_below(read_jitter + 1));
     request.poison = '0;
     request.resp = RESP_OKAY;
+    request.held = hold_active && araddr >= hold_low && araddr < hold_high;
     for (int u = 0; u < 32 && u < 2 * (int'(arlen) + 1); u++) begin
       unit = {4'h0, araddr[47:4]} + 48'(u);
       if (pending_units.exists(unit[43:0])) request.poison[u] = 1'b1;
@@ -214,6 +228,7 @@ module mte_top_tb_memory
       if (reads[i].earliest > cycle) break;
       if (!seen[reads[i].id]) begin
         seen[reads[i].id] = 1'b1;
+        if (reads[i].held && hold_active) continue;
         if (reads[i].due <= cycle) candidates.push_back(i);
       end
     end

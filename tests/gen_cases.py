@@ -1,3 +1,4 @@
+import collections
 import os
 import random
 import sys
@@ -17,7 +18,8 @@ CFG_FIELDS = (
     "root_count", "spill_base", "spill_size", "ctx_limit", "marked",
     "dropped", "image_words", "expected_lines", "barrier_beats",
     "pre_start_beats", "read_latency", "write_latency", "flags",
-    "bitmap_lines",
+    "bitmap_lines", "type_once_low", "type_once_high", "progress_first",
+    "progress_low", "progress_high",
 )
 
 
@@ -71,7 +73,8 @@ class Case:
             heap_base=heap.base, heap_limit=heap.limit, bitmap_base=0,
             type_base=heap.type_base, root_base=0, spill_base=0,
             spill_size=0x10000, ctx_limit=16, read_latency=0,
-            write_latency=0, flags=0,
+            write_latency=0, flags=0, type_once_low=0, type_once_high=0,
+            progress_first=0, progress_low=0, progress_high=0,
         )
         self.registers.update(registers)
         self.roots = []
@@ -93,7 +96,8 @@ class Case:
         marked = mte_model.reachable(mem, self.roots + lanes, *args)
         dropped = mte_model.dropped(mem, self.roots, *args, barrier=lanes)
         lines = mte_model.bitmap_lines(marked, reg["heap_base"], reg["bitmap_base"])
-        single = single_fill_lines(lines, reg["bitmap_base"])
+        tests = tests_per_line(mem, self.roots + lanes, marked, *args, reg["bitmap_base"])
+        single = single_fill_lines(lines, reg["bitmap_base"], tests)
 
         values = dict(reg)
         values.update(
@@ -122,14 +126,30 @@ class Case:
         return marked
 
 
-def single_fill_lines(lines, bitmap_base):
-    """Lines whose bank index no other marked line shares: each is filled once."""
+def tests_per_line(mem, words, marked, heap_base, heap_limit, type_base, bitmap_base):
+    """Number of markable references tested in each bitmap line in a run."""
+    refs = [word for word in words if mte_model.markable(word, heap_base, heap_limit)]
+    for address in marked:
+        for slot in mte_model.reference_slots(mem, address, type_base):
+            word = mem.get(slot, 0)
+            if mte_model.markable(word, heap_base, heap_limit):
+                refs.append(word)
+    base = heap_base & mte_model.HEAP_ALIGN_MASK
+    line_base = bitmap_base & ~0xF
+    return collections.Counter(line_base + 16 * (((ref & mte_model.ADDRESS_MASK) - base) >> 10) for ref in refs)
+
+
+def single_fill_lines(lines, bitmap_base, tests):
+    """Lines that the bank fills once: no other marked line shares the bank
+    index, or the line is tested by one reference alone. A single reference
+    allocates, and its slot stays held until it has retried (doc/plan.rst)."""
     slots = {}
     for address in lines:
         kilobyte = (address - bitmap_base) // 16
         key = (kilobyte % 8, (kilobyte >> 3) & 255)
         slots.setdefault(key, []).append(address)
-    return {group[0] for group in slots.values() if len(group) == 1}
+    alone = {group[0] for group in slots.values() if len(group) == 1}
+    return alone | {address for address in lines if tests[address] == 1}
 
 
 def balanced_sizes(rng, count, low, high, total):
@@ -266,34 +286,92 @@ def check_layout(case):
             assert a[1] <= b[0] or b[1] <= a[0], (case.name, first, second)
 
 
-# TYPE-LAYOUT CACHE ACROSS RUNS
+# TYPE-LAYOUT CACHE
+# Each slice traces two chains whose types walk T, T^1, T, T^2, T ... (bits 0
+# to 15 from T = 0x03, bits 16 to 31 from T = 0x30), so that a type differing
+# from T in any one bit is looked up between two lookups of T. T and its
+# neighbours differ in size: a lookup that returns a neighbour's entry traces
+# a word that must stay unmarked or skips one that must be marked. The two
+# tables swap the sizes. The chains use no common bits 6:0.
+# Each slice also traces a hub of objects of eight types and leaves, all four
+# apart, so that leaf headers keep arriving while the other types are filled;
+# none of those types shares bits 6:0 with another type of the case, so each
+# of their type beats is read once.
+TYPE_WALKS = ((0x03, range(0, 16)), (0x30, range(16, 32)))
+LEAF_TYPE = 0x5C
+BURST_TYPES = tuple(range(0x60, 0x80, 4))
+HUB_TYPE = 0x48
+
+
+def slice_address(heap, slice_index, index, slot):
+    """Word `slot` of the `index`-th 32-byte block of a slice's kilobytes."""
+    kilobyte = 8 * (index // 32) + slice_index
+    return heap.base + kilobyte * KB + 32 * (index % 32) + 8 * slot
+
+
 def typebase():
     rng = random.Random(77)
-    heap = Heap(0x0000_8000_0000, 256 * KB, 0x0000_3000_0000)
-    second_table = 0x0000_3100_0000
-    sizes_a = [rng.randint(0, 4) for _ in range(16)]
-    sizes_b = [max(0, size + rng.choice((-2, -1, 1, 2))) for size in sizes_a]
-    for kind in range(16):
-        heap.set_type(kind, max(sizes_a[kind], sizes_b[kind]), 2)
-    objects = []
-    kinds = []
-    cursor = heap.base
-    for _ in range(100):
-        kind = rng.randrange(16)
-        count = heap.types[kind][0]
-        objects.append(cursor + 8 * count)
-        kinds.append(kind)
-        cursor += 8 * (count + 3)
-    for kind, address in zip(kinds, objects):
-        count = heap.types[kind][0]
-        heap.place(address, kind, [rng.choice(objects) for _ in range(count)])
+    heap = Heap(0x0000_8000_0000, 256 * KB, 0x0100_0000_0000)
+    second_table = 0x0200_0000_0000
+    walks = []
+    sizes_a = {}
+    for first, bits in TYPE_WALKS:
+        walk = []
+        for bit in bits:
+            walk += [first, first ^ (1 << bit)]
+        walk.append(first)
+        walks.append(walk)
+        sizes_a.update({kind: (1 if kind == first else 2) for kind in walk})
+    sizes_b = {kind: 3 - size for kind, size in sizes_a.items()}
+    for kind in BURST_TYPES:
+        sizes_a[kind] = rng.randint(0, 1)
+        sizes_b[kind] = 1 - sizes_a[kind]
+    sizes_a[LEAF_TYPE] = sizes_b[LEAF_TYPE] = 0
+    for kind in sizes_a:
+        heap.set_type(kind, max(sizes_a[kind], sizes_b[kind]), 0)
+        heap.mem[heap.type_base + 8 * kind] = sizes_a[kind]
+        heap.word(second_table + 8 * kind, sizes_b[kind])
 
-    # both tables hold the real sizes; the heap reserves the larger
-    for kind in range(16):
-        heap.mem[heap.type_base + 8 * kind] = sizes_a[kind] | (2 << 32)
-        heap.word(second_table + 8 * kind, sizes_b[kind] | (2 << 32))
-    roots = [rng.choice(objects) for _ in range(30)]
-    common = dict(bitmap_base=0x0000_2000_0000, root_base=0x0000_4000_0000, spill_base=0x0000_5000_0000)
+    roots = []
+    for s in range(8):
+        block = 0
+
+        def leaf():
+            nonlocal block
+            address = slice_address(heap, s, block, 3)
+            block += 1
+            return heap.place(address, LEAF_TYPE)
+
+        # chains: header in word 3 of its block, so both reference words are
+        # in the header beat
+        for walk in walks:
+            chain = [slice_address(heap, s, block + i, 3) for i in range(len(walk))]
+            block += len(walk)
+            for i, (address, kind) in enumerate(zip(chain, walk)):
+                following = chain[i + 1] if i + 1 < len(chain) else 0
+                heap.place(address, kind, [following, leaf()], header_junk=rng.getrandbits(32))
+            roots.append(chain[0])
+
+        # hub: 48 objects of the burst types between 48 leaves
+        burst = []
+        for i in range(48):
+            kind = BURST_TYPES[i % len(BURST_TYPES)]
+            address = slice_address(heap, s, block, 3)
+            block += 1
+            burst.append(heap.place(address, kind, [leaf()]))
+            burst.append(leaf())
+        # the hub's reference words stay inside one kilobyte
+        hub_words = len(burst)
+        hub_block = block if block % 32 + hub_words // 4 < 32 else block + 32 - block % 32
+        block = hub_block + hub_words // 4 + 1
+        heap.set_type(HUB_TYPE + s, hub_words, 0)
+        heap.mem[second_table + 8 * (HUB_TYPE + s)] = hub_words
+        hub = slice_address(heap, s, hub_block + hub_words // 4, 3)
+        heap.place(hub, HUB_TYPE + s, burst)
+        roots.append(hub)
+
+    common = dict(bitmap_base=0x0000_2000_0000, root_base=0x0000_4000_0000, spill_base=0x0000_5000_0000,
+                  read_latency=20, type_once_low=LEAF_TYPE, type_once_high=BURST_TYPES[-1] + 1)
     first = Case("typebase_a", heap, **common)
     first.roots = roots
     first.write()
@@ -303,29 +381,51 @@ def typebase():
 
 
 # STACK SPILL
-# Eight objects, one in each slice, whose references all go to slice 3. Most
-# targets are packed into a few lines, so slice 3's bank marks up to one a
-# cycle while its contexts take far fewer and its stack grows; the rest lie in
-# lines of their own, some on one cache index, so that misses and evictions
-# run while the stack is deep.
+# Eight objects, one in each slice, whose references all go to slices 0 and
+# 3. Most targets are packed into a few lines, so those banks mark up to one
+# a cycle while their contexts take far fewer and their stacks grow; the
+# rest lie in lines of their own, some on one cache index, so that misses and
+# evictions run while the stacks are deep. One packed target in three holds a
+# reference to a leaf of another slice, which only that target leads to: an
+# entry that the stack loses or corrupts leaves a leaf unmarked.
+SPILL_SLICES = (0, 3)
+LEAF_SLICES = (1, 2, 4, 5, 6, 7)
+
+
 def spill(name, dense, sparse, spill_size):
     rng = random.Random(300 + dense + sparse)
     heap = Heap(0x0000_6000_0000, 4 * MB, 0x0000_3000_0000)
     heap.set_type(0, 0, 0)
+    heap.set_type(9, 1, 0)
+    dense_lines = -(-dense // 96)
+    leaf_group = 2 + dense_lines + 1 + 3 * sparse
+    hub_group = leaf_group + 2
+    leaves = 0
     targets = []
-    for i in range(dense):
-        kilobyte = 8 * (2 + i // 128) + 3
-        targets.append(heap.place(heap.base + kilobyte * KB + 8 * (i % 128), 0))
-    for i in range(sparse):
-        kilobyte = 8 * (2 + dense // 128 + 1 + 3 * i) + 3
-        targets.append(heap.place(heap.base + kilobyte * KB + 8 * rng.randrange(128), 0))
+    for s in SPILL_SLICES:
+        for i in range(dense):
+            line, position = divmod(i, 96)
+            word = 4 * (position // 3) + 1 + position % 3
+            address = heap.base + (8 * (2 + line) + s) * KB + 8 * word
+            if position % 3 == 0:
+                leaf_slice = LEAF_SLICES[leaves % len(LEAF_SLICES)]
+                leaf_index = leaves // len(LEAF_SLICES)
+                leaf = heap.place(heap.base + (8 * (leaf_group + leaf_index // 128) + leaf_slice) * KB
+                                  + 8 * (leaf_index % 128), 0)
+                leaves += 1
+                targets.append(heap.place(address, 9, [leaf]))
+            else:
+                targets.append(heap.place(address, 0))
+        for i in range(sparse):
+            kilobyte = 8 * (2 + dense_lines + 1 + 3 * i) + s
+            targets.append(heap.place(heap.base + kilobyte * KB + 8 * rng.randrange(128), 0))
     rng.shuffle(targets)
     hubs = []
     share = -(-len(targets) // 8)
     for h in range(8):
         refs = targets[h * share:(h + 1) * share] + [0]
         heap.set_type(1 + h, len(refs), 0)
-        kilobyte = 8 * (2 + dense // 128 + 4 + 3 * sparse) + h
+        kilobyte = 8 * hub_group + h
         hubs.append(heap.place(heap.base + kilobyte * KB + 8 * len(refs), 1 + h, refs))
     case = Case(name, heap, bitmap_base=0x0000_2000_0000, root_base=0x0000_4000_0000,
                 spill_base=0x0000_5000_0000, spill_size=spill_size)
@@ -400,7 +500,7 @@ def bank():
 # CACHE ORDERING
 def cache():
     rng = random.Random(9)
-    heap = Heap(0x0000_9000_0000, 4 * MB, 0x0000_3000_0000)
+    heap = Heap(0x0000_9000_0000, 12 * MB, 0x0000_3000_0000)
     heap.set_type(0, 0, 0)
     heap.set_type(1, 1, 1)
     case = Case("cache", heap, bitmap_base=0x0000_2000_0000, root_base=0x0000_4000_0000,
@@ -440,6 +540,33 @@ def cache():
     case.add_beat([p_leaf[0]], delay=50)
     case.add_beat([q_obj], delay=100)
     case.add_beat([p_leaf[2]], delay=2)
+
+    # lines tested by one reference each, under miss-queue pressure. In each
+    # slice a line D of index j is marked first. Then, in one lane so that
+    # they arrive in order: five references to another line R of index j,
+    # which park behind R's fill and D's write-back; P1 of index i, which
+    # allocates with those five entries parked; P2, another line of index i,
+    # which waits for P1's fill; and a sixth reference to R. P1 retries first
+    # once its fill is in, so P1 and P2 are each filled once.
+    for round_number in range(3):
+        index_j = 100 + 10 * round_number
+        index_i = index_j + 5
+
+        def line_object(index, s, m):
+            return heap.place(heap.base + (8 * index + s) * KB + 2 * MB * m + 8 * rng.randrange(1, 127), 0)
+
+        dirty = [line_object(index_j, s, 5) for s in range(8)]
+        case.add_beat(dirty[0:4], delay=(600 if round_number == 0 else 1000))
+        case.add_beat(dirty[4:8])
+        sequences = []
+        for s in range(8):
+            line = heap.base + (8 * index_j + s) * KB
+            parked = [heap.place(line + 8 * word, 0) for word in rng.sample(range(1, 127), 6)]
+            sequences.append(parked[0:5] + [line_object(index_i, s, 0), line_object(index_i, s, 1), parked[5]])
+        for group in (0, 4):
+            for step in range(8):
+                case.add_beat([sequences[group + lane][step] for lane in range(4)],
+                              delay=(150 if group == 0 and step == 0 else 0))
     case.roots = [0]
     case.write()
 
@@ -488,7 +615,9 @@ def barrier():
 # ROOTS THAT ALL MISS
 def roots():
     rng = random.Random(4096)
-    heap = Heap(0x0000_b000_0000, 4 * MB, 0x0000_3000_0000)
+    # The heap straddles 2**47, so every address bit of a root is 0 in some
+    # roots and 1 in others while all four lanes stay full.
+    heap = Heap(0x8000_0000_0000 - 2 * MB, 4 * MB, 0x0000_3000_0000)
     heap.set_type(0, 0, 0)
     objects = [heap.place(heap.base + k * KB + 8 * rng.randrange(0, 128), 0) for k in range(4096)]
     rng.shuffle(objects)
@@ -498,8 +627,54 @@ def roots():
     case.write()
 
 
+# HEADERS WAITING FOR A TYPE FILL
+# Each slice marks sixteen objects of its own type, one for each context. The
+# bench holds the type reads until all eight are outstanding, so every slice
+# has sixteen headers waiting when the fills land together, and it resets the
+# core while they are parsed again. No run of this case is checked: the
+# errors run uses it again for an ABORT in its drain.
+def reparse():
+    heap = Heap(0x0000_c800_0000, 256 * KB, 0x0000_3000_0000)
+    roots = []
+    for s in range(8):
+        heap.set_type(1 + s, 0, 0)
+        roots += [heap.place(heap.base + (8 * i + s) * KB + 8 * (4 * i + 3), 1 + s) for i in range(16)]
+    case = Case("reparse", heap, bitmap_base=0x0000_2000_0000, root_base=0x0000_4000_0000,
+                spill_base=0x0000_5000_0000, read_latency=20)
+    case.roots = roots
+    case.write()
+
+
+# ROUND ROBIN AT ONE BANK
+# Seven slices each trace an object of 480 references to four marked leaves
+# of slice 5, so bank 5 finds a set bit in every cycle and all seven sources
+# keep a reference queued for it. Slice 5 meanwhile traces a chain of twelve
+# objects of its own, one reference each, which takes one grant of bank 5 per
+# link: with round robin over the sources the chain ends while the floods
+# still read their reference words.
+def fairness():
+    heap = Heap(0x0000_e000_0000, 1 * MB, 0x0000_3000_0000)
+    heap.set_type(0, 0, 0)
+    heap.set_type(1, 1, 0)
+    flood_count = 480
+    heap.set_type(2, flood_count, 0)
+    leaves = [heap.place(heap.base + 5 * KB + 8 * (4 * i + 3), 0) for i in range(4)]
+    chain = [heap.base + (8 + 5) * KB + 8 * (4 * i + 3) for i in range(12)]
+    for i, address in enumerate(chain):
+        heap.place(address, 1, [chain[i + 1] if i + 1 < len(chain) else leaves[0]])
+    floods = []
+    for number, s in enumerate((0, 1, 2, 3, 4, 6, 7)):
+        address = heap.base + (64 * (number + 1) + s) * KB + 8 * 120
+        floods.append(heap.place(address, 2, [leaves[i % 4] for i in range(flood_count)]))
+    case = Case("fairness", heap, bitmap_base=0x0000_2000_0000, root_base=0x0000_4000_0000,
+                spill_base=0x0000_5000_0000, read_latency=20, progress_first=chain[-1] & ~31,
+                progress_low=floods[0] - 8 * flood_count, progress_high=floods[-1])
+    case.roots = floods + [chain[0]]
+    case.write()
+
+
 # SMALL HEAPS FOR RESETS, REGISTERS AND ERRORS
-def small(name, seed, objects_count, heap_base):
+def small(name, seed, objects_count, heap_base, bitmap_base=0x0000_2000_0000):
     rng = random.Random(seed)
     heap = Heap(heap_base, 256 * KB, 0x0000_3000_0000)
     for kind in range(6):
@@ -515,7 +690,7 @@ def small(name, seed, objects_count, heap_base):
     assert cursor < heap.limit
     for kind, address in zip(kinds, objects):
         heap.place(address, kind, [rng.choice(objects) for _ in range(kind)])
-    case = Case(name, heap, bitmap_base=0x0000_2000_0000, root_base=0x0000_4000_0000,
+    case = Case(name, heap, bitmap_base=bitmap_base, root_base=0x0000_4000_0000,
                 spill_base=0x0000_5000_0000)
     case.roots = [rng.choice(objects) for _ in range(48)] + [0, 8]
     case.write()
@@ -534,11 +709,13 @@ def main():
     spill("spill_memory", 360, 60, 0x10000)
     spill("spill_overflow", 360, 60, 0x40)
     bank()
+    fairness()
     cache()
     barrier()
     roots()
     small("resets", 11, 400, 0x0000_c000_0000)
-    small("errors", 12, 300, 0x0000_d000_0000)
+    small("errors", 12, 300, 0x0000_d000_0000, bitmap_base=0x0000_2100_0000)
+    reparse()
 
 
 if __name__ == "__main__":
