@@ -21,5 +21,16 @@ are taken lowest first), the ``inflight`` term of ``trav_idle`` is implied by
 its ``busy`` term, and the spill-sum clock gate with ``test_mode`` inverted
 loads the same value one cycle earlier, outside any run.
 
-Top (run 9, 4ceb637): 24 of 30, control passing. The survivors are being
-answered by the top bench in the same way.
+Top (run 9, 4ceb637): 24 of 30, control passing. The survivors were an
+extractor slot state that lost its reset, a lane data bit stuck, a miss-queue
+entry's wait slot loading on its own, a bank arbiter mask bit stuck, a type
+cache address bit stuck, the write channel's abort window, the header
+parser's retry ignored, and a stack landing slot loading every cycle. The
+top bench gained read-area, single-fill, type-beat, progress and per-slice
+spill checks, and cases for each (roots across 2^47, aliasing type indices
+with different sizes, ABORT during the drain, a reset while headers wait for
+their types, a flooded bank). Run 10: 29 of 30 and 20 of 20, passing.
+
+The one survivor of run 10 (a header-parse arbiter pointer bit stuck) only
+delays one slot's parse by a pass over the other slots; the specification
+fixes no parse order or latency, so no port shows it.

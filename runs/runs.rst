@@ -100,3 +100,8 @@ Function and throughput runs:
      - sign-off mutants, top
      - 24 of 30, control passed
      - mutants.rst
+   * - 10
+     - 3e628bb, bench at the commit after
+     - sign-off mutants, top, with the new checks
+     - 29 of 30, control 20 of 20
+     - mutants.rst

@@ -31,7 +31,7 @@ another; each names its run in [runs/runs.rst](runs/runs.rst).
 | b0 request-to-grant slack | at least 150 ps | +263.4 ps, all 17 hook flops kept | run 4, `make hook-top` |
 | bench, coverage | 90% lines and branches | both benches pass; slice 99.3% lines, 98.6% branches; top 99.2%, 98.5% | sign-off `--only` runs at 45404ce |
 | equivalence, placed netlists against RTL | proved | slice (reference x as don't-care) and top, each under 20 s | `make eqcheck` |
-| mutants | 85% of 30, 70% of 20 control | slice 28/30, 18/20; top 24/30 (open) | runs 8, 9 |
+| mutants | 85% of 30, 70% of 20 control | slice 28/30, 18/20; top 29/30, 20/20 | runs 8, 10 |
 | static IR drop | 1.0% slice, 1.9% top | not measured | — |
 | hold, DRC, LVS, routing | sign-off | not run | — |
 
