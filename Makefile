@@ -241,3 +241,11 @@ xcheck-top-gate: $(XCHECK_CELLS)
 	$(call simulate,mte_top_xcheck,$(XCHECK_THREADS),$(XCHECK_WORK)/top_gate.log,-nospecify $(XCHECK_CELLS) $(SRAM_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) tests/xcheck/mte_top_xcheck.sv)
 
 .PHONY: xcheck xcheck-slice-rtl xcheck-top-rtl xcheck-slice-gate xcheck-top-gate
+
+# Scan shift simulation through every chain of the placed netlists
+SCAN_WORK ?= $(BUILD)/scan_flush
+scan-flush: $(BUILD)/slice/3_4_placed.v $(BUILD)/top/3_4_placed.v
+	python3 scripts/scan_flush.py --slice $(BUILD)/slice/3_4_placed.v --top $(BUILD)/top/3_4_placed.v \
+	  --work $(SCAN_WORK) --threads 4
+
+.PHONY: scan-flush
