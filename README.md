@@ -32,6 +32,8 @@ another; each names its run in [runs/runs.rst](runs/runs.rst).
 | bench, coverage | 90% lines and branches | both benches pass; slice 99.3% lines, 98.6% branches; top 99.2%, 98.5% | sign-off `--only` runs at 45404ce |
 | equivalence, placed netlists against RTL | proved | slice (reference x as don't-care) and top, each under 20 s | `make eqcheck` |
 | mutants | 85% of 30, 70% of 20 control | slice 28/30, 18/20; top 29/30, 20/20 | runs 8, 10 |
+| scan chains shift | every chain | 19 of 19 (slice 2 x 6,269 flops; top 16 through the slices, 1 on pclk) | `make scan-flush` |
+| no control output unknown after reset | four-state simulation | both levels, RTL and placed netlists | `make xcheck` |
 | static IR drop | 1.0% slice, 1.9% top | not measured | — |
 | hold, DRC, LVS, routing | sign-off | not run | — |
 
@@ -60,8 +62,9 @@ function checks (bench, coverage, mutants) at both levels, takes the slice
 through synthesis and placement with its target check and equivalence check,
 and runs the early sign-off of both levels. Other targets: `make place-slice
 place-top` (the layout stages, each saving a database under `build/`), `make
-check` (floorplan and scan targets), `make hook-top`, `make vt-share`, `make
-pictures`, `make early`, `make eqcheck`.
+check` (floorplan and scan targets), `make hook-top`, `make vt-share`, `make xcheck`,
+`make scan-flush` (about 7 minutes, outside CI), `make pictures`, `make
+early`, `make eqcheck`.
 
 The project needs the `signoff` command (its sign-off: only SIGNOFF PASS is
 signed off), the synthesis, layout, simulation and equivalence tools named in
