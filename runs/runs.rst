@@ -105,3 +105,8 @@ Function and throughput runs:
      - sign-off mutants, top, with the new checks
      - 29 of 30, control 20 of 20
      - mutants.rst
+   * - 11
+     - 3e628bb
+     - equivalence of both placed netlists against the RTL
+     - slice proved with the reference's x as don't-care (18 s); top proved (12 s)
+     - equivalence.rst
