@@ -101,7 +101,7 @@ $(eval $(call level_rules,slice))
 $(eval $(call level_rules,top))
 
 # SLICE VIEWS FOR THE TOP
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a tool run of its own.
 $(BUILD)/slice/views.sum: $(BUILD)/slice/3_4_placed.odb FORCE
 	$(call checksum,$@,$(BUILD)/slice/3_4_placed.odb flow/views.tcl flow/load.tcl flow/mte_slice.cfg.tcl constraints/mte_slice.func.sdc)
 

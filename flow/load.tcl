@@ -6,7 +6,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 # CORNERS
 # SS for setup and FF for hold; SRAM views are typical only and serve both.
-# A session that writes a timing view loads its one corner alone.
+# A run that writes a timing view loads its one corner alone.
 set corners {ss ff}
 if {[info exists ::env(FLOW_CORNERS)]} {
     set corners $::env(FLOW_CORNERS)

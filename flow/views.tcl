@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 # TIMING VIEW
-# One corner a session: with several loaded, every view would take the slow
+# One corner a run: with several loaded, every view would take the slow
 # corner's clock-to-output. The clock port's drive is taken off, since the
 # model would add it to every arc; the top gives its own.
 set corner [lindex $corners 0]
