@@ -118,7 +118,6 @@ module mte_bank (
   mte_bank_inq u_inq (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
     .push       (bi_valid),
     .push_ref   (bi_ref[47:3]),
     .pop        (queue_pop),

@@ -2,7 +2,6 @@
 module mte_bank_inq (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        push,
   input  logic [47:3] push_ref,
   input  logic        pop,
@@ -14,31 +13,33 @@ module mte_bank_inq (
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  count;
+  logic [2:0]  count_up;
+  logic [2:0]  count_down;
   logic [47:3] entry [4];
 
   // ENTRIES
+  // Loaded through an enable rather than a clock gate: the push comes
+  // straight from the slice's pin, too late for a gate's enable.
   for (genvar index = 0; index < 4; index++) begin : g_entry
     logic        load;
-    logic        entry_clk;
     logic [47:3] value;
 
     assign load = push && write_pointer == 2'(index);
 
-    mte_clk_gate u_gate (
-      .clk       (clk),
-      .enable    (load),
-      .test_mode (test_mode),
-      .gclk      (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      value <= push_ref;
+    always_ff @(posedge clk) begin
+      if (load)
+        value <= push_ref;
     end
 
     assign entry[index] = value;
   end
 
   // POINTERS
+  // Both next counts come from the register alone, so the push from the
+  // pin only selects one.
+  assign count_up   = count + 3'd1;
+  assign count_down = count - 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -50,7 +51,10 @@ module mte_bank_inq (
         write_pointer <= write_pointer + 2'd1;
       if (pop)
         read_pointer <= read_pointer + 2'd1;
-      count  <= count + 3'(push) - 3'(pop);
+      if (push && !pop)
+        count <= count_up;
+      else if (pop && !push)
+        count <= count_down;
       credit <= pop;
     end
   end
