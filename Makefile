@@ -22,28 +22,39 @@ SRAMS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM)/lib/NLDM/$(sram).lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
 
-SLICE_VIEWS := $(BUILD)/slice/mte_slice.lef $(BUILD)/slice/mte_slice_ss.lib $(BUILD)/slice/mte_slice_tt.lib \
-               $(BUILD)/slice/mte_slice_ff.lib
+# The slice's views for the top: early ones from its placement, which serve
+# the top's synthesis and placement, and final ones from its routed layout,
+# which serve the top's clock tree and everything after it
+view_files = $(BUILD)/slice/$(1)/mte_slice.lef $(BUILD)/slice/$(1)/mte_slice_ss.lib \
+             $(BUILD)/slice/$(1)/mte_slice_tt.lib $(BUILD)/slice/$(1)/mte_slice_ff.lib
+EARLY_VIEWS := $(call view_files,early)
+FINAL_VIEWS := $(call view_files,final) $(BUILD)/slice/final/mte_slice.gds
 
 # LEVELS
 slice_DESIGN := mte_slice
 slice_RTL := $(SLICE_RTL)
 slice_THREADS := 4
 slice_PLACE_THREADS := 4
+slice_ROUTE_THREADS := 8
 slice_MACRO_LIBS := $(SRAM_LIBS)
 slice_MACRO_LEFS := $(SRAM_LEFS)
 slice_VIEWS := $(SRAM_LIBS) $(SRAM_LEFS)
+slice_LATE_VIEWS := $(slice_VIEWS)
 
 top_DESIGN := mte_top
 top_RTL := $(TOP_RTL)
 top_THREADS := 4
 top_PLACE_THREADS := 8
-top_MACRO_LIBS := $(BUILD)/slice/mte_slice_ss.lib
-top_MACRO_LEFS := $(BUILD)/slice/mte_slice.lef
-top_VIEWS := $(SLICE_VIEWS)
+top_ROUTE_THREADS := 8
+top_MACRO_LIBS := $(BUILD)/slice/early/mte_slice_ss.lib
+top_MACRO_LEFS := $(BUILD)/slice/early/mte_slice.lef
+top_VIEWS := $(EARLY_VIEWS)
+top_LATE_VIEWS := $(FINAL_VIEWS)
 
 # Stages in order, each with its scripts and the file that it starts from
-STAGES := 2_1_floorplan 2_2_scan 2_3_tapcell 2_4_pdn 3_1_global 3_2_spares 3_3_chains 3_4_placed
+PLACE_STAGES := 2_1_floorplan 2_2_scan 2_3_tapcell 2_4_pdn 3_1_global 3_2_spares 3_3_chains 3_4_placed
+ROUTE_STAGES := 4_1_cts 4_2_repair 5_1_groute 5_2_droute 5_3_final
+STAGES := $(PLACE_STAGES) $(ROUTE_STAGES)
 2_1_floorplan_FROM := synth.v
 2_2_scan_FROM := 2_1_floorplan.odb
 2_3_tapcell_FROM := 2_2_scan.odb
@@ -52,6 +63,11 @@ STAGES := 2_1_floorplan 2_2_scan 2_3_tapcell 2_4_pdn 3_1_global 3_2_spares 3_3_c
 3_2_spares_FROM := 3_1_global.odb
 3_3_chains_FROM := 3_2_spares.odb
 3_4_placed_FROM := 3_3_chains.odb
+4_1_cts_FROM := 3_4_placed.odb
+4_2_repair_FROM := 4_1_cts.odb
+5_1_groute_FROM := 4_2_repair.odb
+5_2_droute_FROM := 5_1_groute.odb
+5_3_final_FROM := 5_2_droute.odb
 2_1_floorplan_SCRIPTS = flow/floorplan.tcl flow/$($(1)_DESIGN).floorplan.tcl
 2_2_scan_SCRIPTS = flow/scan_swap.tcl
 2_3_tapcell_SCRIPTS = flow/tapcell.tcl
@@ -60,6 +76,11 @@ STAGES := 2_1_floorplan 2_2_scan 2_3_tapcell 2_4_pdn 3_1_global 3_2_spares 3_3_c
 3_2_spares_SCRIPTS = flow/spares.tcl
 3_3_chains_SCRIPTS = flow/scan_stitch.tcl
 3_4_placed_SCRIPTS = flow/detailed_place.tcl
+4_1_cts_SCRIPTS = flow/clock_tree.tcl flow/scan_reorder.tcl
+4_2_repair_SCRIPTS = flow/cts_repair.tcl
+5_1_groute_SCRIPTS = flow/global_route.tcl
+5_2_droute_SCRIPTS = flow/detailed_route.tcl
+5_3_final_SCRIPTS = flow/final.tcl
 
 # A stage reruns only when the content of its inputs changes. Each stage has
 # a file of the inputs' checksums, which is rewritten only when they differ,
@@ -85,33 +106,69 @@ endef
 # $(1) level, $(2) stage
 define stage_rules
 $(2)_INPUT_$(1) := $(BUILD)/$(1)/$($(2)_FROM)
+$(2)_LATE_$(1) := $(filter $(2),$(ROUTE_STAGES))
+$(2)_VIEWS_$(1) := $$(if $$($(2)_LATE_$(1)),$$($(1)_LATE_VIEWS),$$($(1)_VIEWS))
+$(2)_THREADS_$(1) := $$(if $$($(2)_LATE_$(1)),$$($(1)_ROUTE_THREADS),$$($(1)_PLACE_THREADS))
 
-$(BUILD)/$(1)/$(2).sum: $$($(2)_INPUT_$(1)) $$($(1)_VIEWS) FORCE
-	$$(call checksum,$$@,$$($(2)_INPUT_$(1)) $$($(1)_VIEWS) $$(call $(2)_SCRIPTS,$(1)) flow/load.tcl flow/$$($(1)_DESIGN).cfg.tcl constraints/$$($(1)_DESIGN).func.sdc)
+$(BUILD)/$(1)/$(2).sum: $$($(2)_INPUT_$(1)) $$($(2)_VIEWS_$(1)) FORCE
+	$$(call checksum,$$@,$$($(2)_INPUT_$(1)) $$($(2)_VIEWS_$(1)) $$(call $(2)_SCRIPTS,$(1)) flow/load.tcl flow/$$($(1)_DESIGN).cfg.tcl constraints/$$($(1)_DESIGN).func.sdc)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	@echo "layout: $(1) $(2)"
-	FLOW_DESIGN=$$($(1)_DESIGN) FLOW_THREADS=$$($(1)_PLACE_THREADS) FLOW_BUILD=$(BUILD) \
+	FLOW_DESIGN=$$($(1)_DESIGN) FLOW_THREADS=$$($(2)_THREADS_$(1)) FLOW_BUILD=$(BUILD) \
+	FLOW_SLICE_VIEWS=$(BUILD)/slice/$$(if $$($(2)_LATE_$(1)),final,early) \
 	FLOW_OUTPUT=$$@ FLOW_REPORT=$(BUILD)/$(1)/$(2).rpt \
 	$(if $(filter 2_1_floorplan,$(2)),FLOW_NETLIST=$$($(2)_INPUT_$(1)),FLOW_INPUT_DB=$$($(2)_INPUT_$(1))) \
-	$$(call layout,$$($(1)_PLACE_THREADS),$(BUILD)/$(1)/$(2).log,$$(firstword $$(call $(2)_SCRIPTS,$(1))))
+	$$(call layout,$$($(2)_THREADS_$(1)),$(BUILD)/$(1)/$(2).log,$$(firstword $$(call $(2)_SCRIPTS,$(1))))
 endef
 
 $(eval $(call level_rules,slice))
 $(eval $(call level_rules,top))
 
+# GDS
+# Each level's layout with the cells' own layouts; the SRAMs have none
+define gds_rules
+$(BUILD)/$(1)/6_gds.sum: $(BUILD)/$(1)/5_3_final.odb $$($(1)_LATE_VIEWS) FORCE
+	$$(call checksum,$$@,$(BUILD)/$(1)/5_3_final.odb $$($(1)_LATE_VIEWS) flow/gds.tcl flow/load.tcl flow/$$($(1)_DESIGN).cfg.tcl)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_gds.sum
+	@echo "gds: $(1)"
+	FLOW_DESIGN=$$($(1)_DESIGN) FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_SLICE_VIEWS=$(BUILD)/slice/final \
+	FLOW_INPUT_DB=$(BUILD)/$(1)/5_3_final.odb FLOW_OUTPUT=$$@ \
+	$$(call layout,4,$(BUILD)/$(1)/6_gds.log,flow/gds.tcl)
+endef
+
+$(eval $(call gds_rules,slice))
+$(eval $(call gds_rules,top))
+
 # SLICE VIEWS FOR THE TOP
 # Each corner's timing model is written in a tool run of its own.
-$(BUILD)/slice/views.sum: $(BUILD)/slice/3_4_placed.odb FORCE
+$(BUILD)/slice/early/views.sum: $(BUILD)/slice/3_4_placed.odb FORCE
+	@mkdir -p $(BUILD)/slice/early
 	$(call checksum,$@,$(BUILD)/slice/3_4_placed.odb flow/views.tcl flow/load.tcl flow/mte_slice.cfg.tcl constraints/mte_slice.func.sdc)
 
-$(SLICE_VIEWS) &: $(BUILD)/slice/views.sum
-	@echo "views: slice"
+$(EARLY_VIEWS) &: $(BUILD)/slice/early/views.sum
+	@echo "views: slice, placed"
+	@mkdir -p $(BUILD)/slice/early
 	for corner in ss tt ff; do \
 	  FLOW_DESIGN=mte_slice FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_CORNERS=$$corner FLOW_INPUT_DB=$(BUILD)/slice/3_4_placed.odb \
-	  FLOW_OUTPUT=$(BUILD)/slice/mte_slice_$$corner.lib FLOW_LEF=$(BUILD)/slice/mte_slice.lef \
-	  $(call layout,4,$(BUILD)/slice/views_$$corner.log,flow/views.tcl) || exit 1; \
+	  FLOW_OUTPUT=$(BUILD)/slice/early/mte_slice_$$corner.lib FLOW_LEF=$(BUILD)/slice/early/mte_slice.lef \
+	  $(call layout,4,$(BUILD)/slice/early/views_$$corner.log,flow/views.tcl) || exit 1; \
 	done
+
+$(BUILD)/slice/final/views.sum: $(BUILD)/slice/5_3_final.odb $(BUILD)/slice/6_final.gds FORCE
+	$(call checksum,$@,$(BUILD)/slice/5_3_final.odb $(BUILD)/slice/5_3_final.spef $(BUILD)/slice/6_final.gds flow/views.tcl flow/load.tcl flow/mte_slice.cfg.tcl constraints/mte_slice.func.sdc)
+
+$(FINAL_VIEWS) &: $(BUILD)/slice/final/views.sum
+	@echo "views: slice, routed"
+	@mkdir -p $(BUILD)/slice/final
+	for corner in ss tt ff; do \
+	  FLOW_DESIGN=mte_slice FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_CORNERS=$$corner FLOW_INPUT_DB=$(BUILD)/slice/5_3_final.odb \
+	  FLOW_SPEF=$(BUILD)/slice/5_3_final.spef FLOW_CLOCK_TREE=1 \
+	  FLOW_OUTPUT=$(BUILD)/slice/final/mte_slice_$$corner.lib FLOW_LEF=$(BUILD)/slice/final/mte_slice.lef \
+	  $(call layout,4,$(BUILD)/slice/final/views_$$corner.log,flow/views.tcl) || exit 1; \
+	done
+	cp $(BUILD)/slice/6_final.gds $(BUILD)/slice/final/mte_slice.gds
 
 # TARGETS
 lint:
@@ -121,25 +178,31 @@ lint:
 
 synth-slice: $(BUILD)/slice/synth.v
 place-slice: $(BUILD)/slice/3_4_placed.odb
-views-slice: $(SLICE_VIEWS)
+route-slice: $(BUILD)/slice/5_3_final.odb
+gds-slice: $(BUILD)/slice/6_final.gds
+views-slice: $(FINAL_VIEWS)
 synth-top: $(BUILD)/top/synth.v
 place-top: $(BUILD)/top/3_4_placed.odb
+route-top: $(BUILD)/top/5_3_final.odb
+gds-top: $(BUILD)/top/6_final.gds
 
 check: check-slice check-top
 
-check-slice: $(BUILD)/slice/3_4_placed.odb
-	FLOW_DESIGN=mte_slice FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$< \
-	  $(call layout,4,$(BUILD)/slice/check.log,flow/check_targets.tcl); status=$$?; \
-	  grep -E "^(FAIL|CHECK|utilization|scan|chain|spares)" $(BUILD)/slice/check.log; exit $$status
-
-check-top: $(BUILD)/top/3_4_placed.odb
-	FLOW_DESIGN=mte_top FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$< \
-	  $(call layout,4,$(BUILD)/top/check.log,flow/check_targets.tcl); status=$$?; \
-	  grep -E "^(FAIL|CHECK|utilization|scan|chain|spares)" $(BUILD)/top/check.log; exit $$status
+# The floorplan and scan targets, on the placed layout (in CI) or on the
+# routed one (LAYOUT_STAGE=5_3_final)
+LAYOUT_STAGE ?= 3_4_placed
+define check_rules
+check-$(1): $(BUILD)/$(1)/$(LAYOUT_STAGE).odb
+	FLOW_DESIGN=$$($(1)_DESIGN) FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$$< \
+	  $$(call layout,4,$(BUILD)/$(1)/check_$(LAYOUT_STAGE).log,flow/check_targets.tcl); status=$$$$?; \
+	  grep -E "^(FAIL|CHECK|utilization|scan|chain|spares|channel|pins)" $(BUILD)/$(1)/check_$(LAYOUT_STAGE).log; exit $$$$status
+endef
+$(eval $(call check_rules,slice))
+$(eval $(call check_rules,top))
 
 early: place-slice place-top
 	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def
-	signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def
+	signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def -D views=early
 
 eqcheck: eqcheck-slice eqcheck-top
 
@@ -151,7 +214,7 @@ eqcheck-slice: $(BUILD)/slice/3_4_placed.odb
 	$(call equivalence,mte_slice,$(BUILD)/slice/eqcheck,$(BUILD)/slice/3_4_placed.v,$(BUILD)/slice/stages,$(SRAM_LIBS),$(SLICE_RTL),dont_care)
 
 eqcheck-top: $(BUILD)/top/3_4_placed.odb
-	$(call equivalence,mte_top,$(BUILD)/top/eqcheck,$(BUILD)/top/3_4_placed.v,$(BUILD)/top/stages,$(BUILD)/slice/mte_slice_ss.lib,$(TOP_RTL),free)
+	$(call equivalence,mte_top,$(BUILD)/top/eqcheck,$(BUILD)/top/3_4_placed.v,$(BUILD)/top/stages,$(BUILD)/slice/early/mte_slice_ss.lib,$(TOP_RTL),free)
 
 clean:
 	rm -rf $(BUILD)/slice $(BUILD)/top
@@ -173,15 +236,17 @@ ci: lint
 	$(MAKE) xcheck
 	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
-	signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def \
+	signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def -D views=early \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
 .PHONY: ci
 
 # Respin hook of the top: the kept flops and their setup slack
-hook-top: $(BUILD)/top/3_4_placed.odb
-	FLOW_DESIGN=mte_top FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$< FLOW_REPORT=$(BUILD)/top/hook.rpt \
-	  $(call layout,4,$(BUILD)/top/hook.log,flow/report_hook.tcl); status=$$?; cat $(BUILD)/top/hook.rpt; exit $$status
+hook-top: $(BUILD)/top/$(LAYOUT_STAGE).odb
+	FLOW_DESIGN=mte_top FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$< FLOW_REPORT=$(BUILD)/top/hook_$(LAYOUT_STAGE).rpt \
+	  $(if $(filter 5_3_final,$(LAYOUT_STAGE)),FLOW_CLOCK_TREE=1 FLOW_SPEF=$(BUILD)/top/5_3_final.spef FLOW_SLICE_VIEWS=$(BUILD)/slice/final) \
+	  $(call layout,4,$(BUILD)/top/hook_$(LAYOUT_STAGE).log,flow/report_hook.tcl); status=$$?; \
+	  cat $(BUILD)/top/hook_$(LAYOUT_STAGE).rpt; exit $$status
 
 .PHONY: hook-top
 
@@ -192,16 +257,16 @@ pictures: $(BUILD)/slice/3_4_placed.odb $(BUILD)/top/3_4_placed.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SRAM_LEF_LIST)" PICTURE_DEF=$(BUILD)/slice/3_4_placed.def \
 	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/images/mte_slice_placed.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/slice/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BUILD)/slice/mte_slice.lef" PICTURE_DEF=$(BUILD)/top/3_4_placed.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BUILD)/slice/early/mte_slice.lef" PICTURE_DEF=$(BUILD)/top/3_4_placed.def \
 	  PICTURE_RESOLUTION=1.0 PICTURE_PNG=doc/images/mte_top_placed.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/top/picture.log 2>&1
 
 .PHONY: pictures
 
 # SLVT share of each placed level
-vt-share: $(BUILD)/slice/3_4_placed.odb $(BUILD)/top/3_4_placed.odb
-	python3 scripts/vt_share.py $(BUILD)/slice/3_4_placed.v
-	python3 scripts/vt_share.py $(BUILD)/top/3_4_placed.v
+vt-share: $(BUILD)/slice/$(LAYOUT_STAGE).odb $(BUILD)/top/$(LAYOUT_STAGE).odb
+	python3 scripts/vt_share.py $(BUILD)/slice/$(LAYOUT_STAGE).v
+	python3 scripts/vt_share.py $(BUILD)/top/$(LAYOUT_STAGE).v
 
 .PHONY: vt-share
 
@@ -216,8 +281,8 @@ XCHECK_WORK ?= $(BUILD)/xcheck
 XCHECK_THREADS := 4
 XCHECK_CELLS := $(XCHECK_WORK)/cells.v
 SRAM_MODELS := $(filter tb/models/fakeram%,$(MODELS))
-SLICE_NETLIST := $(BUILD)/slice/3_4_placed.v
-TOP_NETLIST := $(BUILD)/top/3_4_placed.v
+SLICE_NETLIST := $(BUILD)/slice/$(LAYOUT_STAGE).v
+TOP_NETLIST := $(BUILD)/top/$(LAYOUT_STAGE).v
 
 xcheck: xcheck-slice-rtl xcheck-top-rtl xcheck-slice-gate xcheck-top-gate
 
@@ -244,8 +309,78 @@ xcheck-top-gate: $(XCHECK_CELLS)
 
 # Scan shift simulation through every chain of the placed netlists
 SCAN_WORK ?= $(BUILD)/scan_flush
-scan-flush: $(BUILD)/slice/3_4_placed.v $(BUILD)/top/3_4_placed.v
-	python3 scripts/scan_flush.py --slice $(BUILD)/slice/3_4_placed.v --top $(BUILD)/top/3_4_placed.v \
+scan-flush: $(BUILD)/slice/$(LAYOUT_STAGE).odb $(BUILD)/top/$(LAYOUT_STAGE).odb
+	python3 scripts/scan_flush.py --slice $(BUILD)/slice/$(LAYOUT_STAGE).v --top $(BUILD)/top/$(LAYOUT_STAGE).v \
 	  --work $(SCAN_WORK) --threads 4
 
 .PHONY: scan-flush
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on the slice
+# and then on the top, and the project's own checks on the routed layouts.
+# Every step runs; the target fails if any of them failed.
+signoff: gds-slice views-slice gds-top
+	status=0; \
+	signoff run signoff/mte_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/mte_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k final-checks || status=1; \
+	exit $$status
+
+final-checks:
+	$(MAKE) -k LAYOUT_STAGE=5_3_final check-slice check-top hook-top vt-share xcheck-slice-gate xcheck-top-gate \
+	  clock-report flat-timing scan-flush
+
+.PHONY: signoff final-checks route-slice route-top gds-slice gds-top
+
+# HAND-OFF VIEWS
+# What chip integration takes for each level: GDS, abstract, timing views,
+# netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: gds-slice views-slice gds-top
+	mkdir -p $(HANDOFF)/mte_slice $(HANDOFF)/mte_top
+	cp $(BUILD)/slice/6_final.gds $(HANDOFF)/mte_slice/mte_slice.gds
+	cp $(BUILD)/slice/final/mte_slice.lef $(BUILD)/slice/final/mte_slice_*.lib $(HANDOFF)/mte_slice/
+	cp $(BUILD)/slice/5_3_final.v $(HANDOFF)/mte_slice/mte_slice.v
+	cp $(BUILD)/slice/5_3_final.spef $(HANDOFF)/mte_slice/mte_slice.spef
+	cp constraints/mte_slice.func.sdc constraints/mte_slice.shift.sdc $(HANDOFF)/mte_slice/
+	cp $(BUILD)/top/6_final.gds $(HANDOFF)/mte_top/mte_top.gds
+	cp $(BUILD)/top/5_3_final.v $(HANDOFF)/mte_top/mte_top.v
+	cp $(BUILD)/top/5_3_final.spef $(HANDOFF)/mte_top/mte_top.spef
+	cp constraints/mte_top.func.sdc constraints/mte_top.shift.sdc $(HANDOFF)/mte_top/
+
+.PHONY: handoff
+
+# FLAT TIMING
+# The whole chip with the slices' own cells, from sign-off's final netlists
+# and extracted parasitics: setup at SS and hold at FF, in both modes. All
+# four runs are made; the target fails if any of them did.
+FLAT_WORK := $(BUILD)/flat
+FLAT_TOP := $(BUILD)/signoff/mte_top
+FLAT_SLICE := $(BUILD)/signoff/mte_slice
+FLAT_RUNS := ss/func ss/shift ff/func ff/shift
+
+flat-timing:
+	@mkdir -p $(FLAT_WORK)
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	  corner=$${run%/*}; mode=$${run#*/}; tag=$$(echo $$corner | tr a-z A-Z); \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v \
+	  FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$tag.spef FLAT_SLICE_SPEF=$(FLAT_SLICE)/parasitics/$$tag.spef \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_WORK)/$${corner}_$$mode.rpt \
+	  $(call layout,4,$(FLAT_WORK)/$${corner}_$$mode.log,flow/flat_timing.tcl) || status=1; \
+	  grep -E "^(FLAT|flat) " $(FLAT_WORK)/$${corner}_$$mode.log; \
+	done; exit $$status
+
+# CLOCK TREES
+# Skew, insertion delay and the port flops' spread of each level's routed
+# layout at SS and FF, on its extracted parasitics
+clock-report: $(BUILD)/slice/5_3_final.odb $(BUILD)/top/5_3_final.odb
+	FLOW_DESIGN=mte_slice FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$(BUILD)/slice/5_3_final.odb \
+	  FLOW_SPEF=$(BUILD)/slice/5_3_final.spef FLOW_REPORT=$(BUILD)/slice/clock.rpt \
+	  $(call layout,4,$(BUILD)/slice/clock.log,flow/clock_report.tcl)
+	FLOW_DESIGN=mte_top FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_SLICE_VIEWS=$(BUILD)/slice/final \
+	  FLOW_INPUT_DB=$(BUILD)/top/5_3_final.odb FLOW_SPEF=$(BUILD)/top/5_3_final.spef FLOW_REPORT=$(BUILD)/top/clock.rpt \
+	  $(call layout,4,$(BUILD)/top/clock.log,flow/clock_report.tcl)
+	cat $(BUILD)/slice/clock.rpt $(BUILD)/top/clock.rpt
+
+.PHONY: flat-timing clock-report

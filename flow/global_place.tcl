@@ -4,6 +4,10 @@ source flow/load.tcl
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own next to its pin
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 repair_design
 

@@ -42,7 +42,18 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
     read_verilog $::env(FLOW_NETLIST)
     link_design $level_design
 }
-read_sdc constraints/$level_design.func.sdc
+# The flow times the paths from the scan inputs too, so that they get their
+# hold repair for shift. Behind the tree, clocks are propagated and the port
+# budgets count from the mean arrival at the registers.
+proc read_constraints {} {
+    global level_design
+    read_sdc constraints/$level_design.func.sdc
+    unset_case_analysis [get_ports {scan_in[*]}]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+read_constraints
 source $platform/setRC.tcl
 
 # Routing layers need the tracks, which the floorplan makes
@@ -64,6 +75,11 @@ set_dont_use [get_lib_cells {
     DFFHQx4* DFFL* DHL* DLL* ICG*
     DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 }]
+# Behind the tree, hold repair may use the delay cells, which give more
+# delay for their area than chains of buffers
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -59,6 +59,28 @@ set row_min_width 14
 # PLACEMENT
 set place_density 0.60
 
+# CLOCK TREE
+# The SRAMs' clock pins are joined to the register tree after it is built.
+# The bound on skew keeps the port registers near the mean arrival that the
+# port budgets count from.
+set clock_detach_masters fakeram*
+# Strong buffers alone keep the insertion delay, which the top's registers
+# must match, near 260 ps at SS.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_slew 50
+set clock_max_skew 30
+set clock_ndr root_only
+
+# REPAIR MARGINS
+set setup_margin 20
+set hold_margin 10
+set routed_setup_margin 5
+set routed_hold_margin 5
+
+# GDS
+set gds_blocks {}
+
 # SPARES
 # Share of the cell area, and the largest Manhattan distance from any core
 # point to the nearest spare of each kind.

@@ -8,7 +8,9 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 
 # SRAMS
 # Each column starts on the M4 track step above the core edge, so that the
-# SRAMs' M4 pins lie on tracks.
+# SRAMs' M4 pins lie on tracks. SRAMs in a column stand a halo apart: where
+# they touched, the router left an M4 wire too close to the lower one's
+# obstruction.
 set bottom_width [dict create]
 foreach {edge orientation masters} $sram_columns {
     set y [expr {ceil($core_ly / 0.048) * 0.048}]
@@ -30,7 +32,7 @@ foreach {edge orientation masters} $sram_columns {
         }
         place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation -exact
         $sram setPlacementStatus FIRM
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + $macro_halo}]
     }
 }
 

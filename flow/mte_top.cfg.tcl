@@ -4,12 +4,15 @@ set design mte_top
 # The eight slices stand in one row above a logic strip along the south
 # edge, all with their pins facing it. The die follows from the slice's size:
 # two side margins, eight slices and seven channels wide, and the strip, one
-# slice and a top margin tall (about 860 um by 200 um). All steps are whole
+# slice and a top margin tall (about 910 um by 250 um). All steps are whole
 # multiples of 0.432 um in x and 2.16 um in y, the slice's own grid.
+# The strip's height is set by the wires along it, not by its cells: at
+# 38.88 um the read broadcast, write gather, crossbar and request buses gave
+# 4,175 nets across the strip below the middle slices, against 4,044 tracks.
 set block_master mte_slice
 set block_channel 10.368
 set side_margin 13.392
-set strip_height 38.88
+set strip_height 56.16
 set top_margin 2.16
 set core_margin 1.08
 
@@ -19,8 +22,13 @@ set max_routing_layer M7
 set clock_min_layer M4
 
 # SLICE VIEWS
+# From the slice's placement up to the top's placement, and from its routed
+# layout for the clock tree and later stages
 set macro_halo 2.16
-set slice_views $::env(FLOW_BUILD)/slice
+set slice_views $::env(FLOW_BUILD)/slice/early
+if {[info exists ::env(FLOW_SLICE_VIEWS)]} {
+    set slice_views $::env(FLOW_SLICE_VIEWS)
+}
 set macro_lefs [list $slice_views/mte_slice.lef]
 set macro_libs [dict create ss $slice_views/mte_slice_ss.lib ff $slice_views/mte_slice_ff.lib]
 
@@ -66,6 +74,27 @@ set row_min_width 14
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+# One tree for the top's registers and the slices' clock pins, which the
+# builder places early by each slice's insertion delay from its timing view.
+# The bound on skew keeps the port registers near the mean arrival that the
+# port budgets count from.
+set clock_detach_masters {}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_slew 50
+set clock_max_skew 30
+set clock_ndr root_only
+
+# REPAIR MARGINS
+set setup_margin 20
+set hold_margin 10
+set routed_setup_margin 5
+set routed_hold_margin 5
+
+# GDS
+set gds_blocks [list $slice_views/mte_slice.gds]
 
 # SPARES
 # Beside the grid, two clusters of four sets on either side of the centre of

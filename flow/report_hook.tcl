@@ -1,10 +1,17 @@
+if {[info exists ::env(FLOW_CLOCK_TREE)]} {
+    set clock_tree_built 1
+}
 source flow/load.tcl
 
 # RESPIN HOOK
 # Revision b0 puts a NAND2 and an AND2 per slice between the registered read
 # requests and the arbiter, so the paths from those flops need 150 ps of
 # setup slack at SS. The hook flops must also still be in the netlist.
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $::env(FLOW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set hook_flops [get_cells {u_arb.u_hook.read_request_q* u_arb.u_hook.hdr_request_q* u_arb.u_hook.spill_any_q*}]
 set count [llength $hook_flops]
 if {$count != 17} {

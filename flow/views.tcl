@@ -1,3 +1,6 @@
+if {[info exists ::env(FLOW_CLOCK_TREE)]} {
+    set clock_tree_built 1
+}
 source flow/load.tcl
 
 # TIMING VIEW
@@ -10,7 +13,14 @@ set_drive 0 [get_ports clk]
 # The scan ports are held by case analysis in the functional mode; the view
 # keeps their arcs, so that the top can time its chains through the slice.
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-estimate_parasitics -placement
+
+# Placed views time estimated wires, routed ones the extracted parasitics
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $::env(FLOW_SPEF)
+    report_parasitic_annotation
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name mte_slice_$corner -cell_name mte_slice $::env(FLOW_OUTPUT)
 
 # ABSTRACT

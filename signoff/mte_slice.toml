@@ -3,7 +3,8 @@ design = "designs/mte_slice.json"
 
 [files]
 synth = "build/slice/synth.v"
-def = "build/slice/3_4_placed.def"
+def = "build/slice/5_3_final.def"
+gds = "build/slice/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -64,3 +65,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops take their scan twins after the floorplan and are stitched by location after placement; test_mode opens the clock gates and bypasses the reset synchronizers only in test"
+
+# A0 drives the spill flag of revision b0 from a tie cell; b0 sets it from
+# spare gates
+[[allow]]
+what = "constant_output"
+names = ["sts_spill_seen"]
+reason = "revision a0 reads the sticky spill flag as zero; revision b0 drives it from spares"
+
+# References are 8-byte aligned
+[[allow]]
+what = "unread_input"
+names = ["bi_ref[0]", "bi_ref[1]", "bi_ref[2]"]
+reason = "references are 8-byte aligned, so the bank never reads the three low bits"

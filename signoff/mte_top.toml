@@ -3,7 +3,8 @@ design = "designs/mte_top.json"
 
 [files]
 synth = "build/top/synth.v"
-def = "build/top/3_4_placed.def"
+def = "build/top/5_3_final.def"
+gds = "build/top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,11 +14,16 @@ sdc = ["constraints/mte_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mte_top.shift.sdc"]
 
-# The hardened slice, from its placed layout
+# The hardened slice, from its routed layout; the early sign-off of the
+# placed top takes the views of the placed slice (-D views=early)
+[vars]
+views = "final"
+
 [[macro]]
 name = "mte_slice"
-lef = "build/slice/mte_slice.lef"
-lib = { slow = "build/slice/mte_slice_ss.lib", typical = "build/slice/mte_slice_tt.lib", fast = "build/slice/mte_slice_ff.lib" }
+lef = "build/slice/$views/mte_slice.lef"
+gds = "build/slice/final/mte_slice.gds"
+lib = { slow = "build/slice/$views/mte_slice_ss.lib", typical = "build/slice/$views/mte_slice_tt.lib", fast = "build/slice/$views/mte_slice_ff.lib" }
 
 # The slice's SRAMs, with the project's simulation models
 [[macro]]
