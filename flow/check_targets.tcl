@@ -28,14 +28,40 @@ if {[lindex $pdn_pin_layers end] ne $limit_supply_layer} {
 }
 set tech [ord::get_db_tech]
 set highest [[$tech findLayer $limit_layer] getRoutingLevel]
+# Signal wires, read from the stage's DEF once the layout is routed
+set routed 0
 foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $highest} {
-            fail "net [$net getName] is wired above $limit_layer"
-            break
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set def_file [file rootname $::env(FLOW_INPUT_DB)].def
+    if {![file exists $def_file]} {
+        fail "the routed layout has no DEF beside it ($def_file)"
+    } else {
+        set above {}
+        for {set level [expr {$highest + 1}]} {[set layer [$tech findRoutingLayer $level]] ne "NULL"} {incr level} {
+            lappend above [$layer getName]
         }
+        set channel [open $def_file]
+        set in_nets 0
+        set wired_above 0
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^NETS } $line]} {
+                set in_nets 1
+            } elseif {[regexp {^END NETS} $line]} {
+                break
+            } elseif {$in_nets && [regexp {(?:ROUTED|NEW) (\S+) } $line -> layer] && $layer in $above} {
+                incr wired_above
+            }
+        }
+        close $channel
+        if {$wired_above} {
+            fail "$wired_above signal wire segments lie above $limit_layer"
+        }
+        puts "routing: signal wires checked up to $limit_layer in $def_file"
     }
 }
 foreach net [$block getNets] {

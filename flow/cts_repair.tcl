@@ -4,10 +4,11 @@ source flow/load.tcl
 # TIMING REPAIR
 # Setup at SS and hold at FF, with the clock tree as built. The hold margin
 # covers the difference between this estimate and the extracted wires, and
-# the few picoseconds that a slice loses in the chip's flat timing.
+# the few picoseconds that a slice loses in the chip's flat timing. No
+# buffer is taken out, since every port keeps the buffer next to its pin.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGAL PLACEMENT

@@ -3,10 +3,11 @@ source flow/load.tcl
 
 # TIMING ON EXTRACTED WIRES
 # The last repairs on the routed layout, each round routed and extracted
-# again, with the platform's extraction rules
+# again, with the platform's extraction rules. No buffer is taken out, since
+# every port keeps the buffer next to its pin.
 set rules $platform/rcx_patterns.rules
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -repair_args {-skip_buffer_removal}
 
 # FILLERS
 filler_placement [lmap vt {L SL} { string cat FILLER*_ASAP7_75t_$vt }]

@@ -6,9 +6,10 @@ global_route -congestion_report_file [file rootname $::env(FLOW_OUTPUT)]_congest
 repair_antennas
 
 # TIMING ON ROUTES
+# No buffer is taken out, since every port keeps the buffer next to its pin
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that repair added or moved get their routes again

@@ -146,7 +146,7 @@ proc driver_of {net} {
 }
 
 proc is_repeater {inst} {
-    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
 # The clock port behind a flop, through buffers, inverters and clock gates

@@ -1,15 +1,15 @@
 set design mte_slice
 
 # OUTLINE
-# The core holds cells, taps, spares and SRAMs at 53%. The first synthesis
-# gave 5,809 um2 of cells; once placed, with scan flops, spares, taps and the
-# placer's sizing, they took 7,242 um2, and the SRAMs 2,819 um2: 10,061 um2
-# in all, or a core of 18,980 um2. A die of 101.52 um by 192.24 um (aspect
-# 1.89) gives a core of 99.36 um by 190.08 um (18,886 um2, 53.3%). The die is a whole number of
+# The core holds cells, taps, spares and SRAMs at 53% in the routed layout.
+# The first routed slice held 7,696 um2 of cells and taps (with the clock
+# tree, port buffers and hold repair) and 2,819 um2 of SRAMs: 10,515 um2, or
+# a core of 19,840 um2. A die of 106.704 um by 192.24 um (aspect 1.80) gives a
+# core of 104.544 um by 190.08 um (19,871 um2). The die is a whole number of
 # 0.432 um steps wide (sites, M3 and M5 tracks) and of 2.16 um steps tall
 # (rows and M4 tracks), so that the top can place every copy on its grid.
 set utilization_target 53.0
-set die_width 101.52
+set die_width 106.704
 set die_height 192.24
 set core_margin 1.08
 

@@ -120,12 +120,19 @@ proc chain_ends {index} {
         odb::dbInst_destroy $gate
         set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
         [$gate findITerm B] connect $scan_enable
-        [$gate findITerm Y] connect $out_net
+        # The port keeps a buffer of its own, as every port does
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+        set gate_net [odb::dbNet_create $block "scan_out_gate_${index}_y"]
+        [$gate findITerm Y] connect $gate_net
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm Y] connect $out_net
         set bpin [lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0]
         set pin [lindex [$bpin getBoxes] 0]
         set core [$block getCoreArea]
-        $gate setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
-        $gate setPlacementStatus PLACED
+        foreach cell [list $buffer $gate] {
+            $cell setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
+            $cell setPlacementStatus PLACED
+        }
         return [list $head [$gate findITerm A] [expr {$block_pin ne ""}]]
     }
     foreach iterm [$gate getITerms] {
