@@ -232,7 +232,7 @@ ci: lint
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 	signoff run signoff/mte_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
-	$(MAKE) place-slice check-slice eqcheck-slice place-top check-top eqcheck-top hook-top vt-share
+	$(MAKE) place-slice check-slice eqcheck-slice place-top check-top eqcheck-top hook-top vt-share pin-order
 	$(MAKE) xcheck
 	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
@@ -250,15 +250,16 @@ hook-top: $(BUILD)/top/$(LAYOUT_STAGE).odb
 
 .PHONY: hook-top
 
-# Layout pictures for the documents (OpenROAD's viewer, without a display)
+# Layout pictures of the routed levels for the documents (OpenROAD's viewer,
+# without a display)
 SRAM_LEF_LIST := $(SRAM_LEFS)
-pictures: $(BUILD)/slice/3_4_placed.odb $(BUILD)/top/3_4_placed.odb
+pictures: $(BUILD)/slice/5_3_final.odb $(BUILD)/top/5_3_final.odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SRAM_LEF_LIST)" PICTURE_DEF=$(BUILD)/slice/3_4_placed.def \
-	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/images/mte_slice_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SRAM_LEF_LIST)" PICTURE_DEF=$(BUILD)/slice/5_3_final.def \
+	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/images/mte_slice_routed.png PICTURE_HIDE="M1 V1 M5 V4" \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/slice/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BUILD)/slice/early/mte_slice.lef" PICTURE_DEF=$(BUILD)/top/3_4_placed.def \
-	  PICTURE_RESOLUTION=1.0 PICTURE_PNG=doc/images/mte_top_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BUILD)/slice/final/mte_slice.lef" PICTURE_DEF=$(BUILD)/top/5_3_final.def \
+	  PICTURE_RESOLUTION=1.0 PICTURE_PNG=doc/images/mte_top_routed.png PICTURE_HIDE="M1 V1 M5 V5 M6 V6 M7" \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/top/picture.log 2>&1
 
 .PHONY: pictures
@@ -269,6 +270,12 @@ vt-share: $(BUILD)/slice/$(LAYOUT_STAGE).odb $(BUILD)/top/$(LAYOUT_STAGE).odb
 	python3 scripts/vt_share.py $(BUILD)/top/$(LAYOUT_STAGE).v
 
 .PHONY: vt-share
+
+# South pins of the top against the frozen order of the integration notes
+pin-order: $(BUILD)/top/$(LAYOUT_STAGE).odb
+	python3 scripts/pin_order.py doc/integration.rst $(BUILD)/top/$(LAYOUT_STAGE).def
+
+.PHONY: pin-order
 
 # RESET X CHECK
 # Four-state simulation of each level from X: both resets, then the clocks
@@ -327,7 +334,7 @@ signoff: gds-slice views-slice gds-top
 	exit $$status
 
 final-checks:
-	$(MAKE) -k LAYOUT_STAGE=5_3_final check-slice check-top hook-top vt-share xcheck-slice-gate xcheck-top-gate \
+	$(MAKE) -k LAYOUT_STAGE=5_3_final check-slice check-top hook-top vt-share pin-order xcheck-slice-gate xcheck-top-gate \
 	  clock-report flat-timing scan-flush
 
 .PHONY: signoff final-checks route-slice route-top gds-slice gds-top

@@ -122,6 +122,7 @@ if {[info exists block_master]} {
     }
     set row [lsort -integer -index 0 $row]
     set previous {}
+    set channels {}
     foreach item $row {
         set slice [lindex $item 1]
         set box [$slice getBBox]
@@ -133,6 +134,7 @@ if {[info exists block_master]} {
         }
         if {$previous ne ""} {
             set channel [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+            lappend channels $channel
             if {$channel < 10.0 || $channel > 12.0} {
                 fail "channel of [format %.3f $channel] um west of [$slice getName]"
             }
@@ -141,6 +143,10 @@ if {[info exists block_master]} {
     }
     if {[llength $row] != 8} {
         fail "[llength $row] slices"
+    }
+    if {[llength $channels]} {
+        puts [format "channels between slices: %.3f to %.3f um (at most 12)" \
+            [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
     }
 }
 

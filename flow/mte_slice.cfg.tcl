@@ -62,13 +62,14 @@ set place_density 0.60
 # CLOCK TREE
 # The SRAMs' clock pins are joined to the register tree after it is built.
 # The bound on skew keeps the port registers near the mean arrival that the
-# port budgets count from.
+# port budgets count from. The slew aim leaves room under the 60 ps limit at
+# TT for the extracted wires: aimed at 50 ps, eight slice flops read 65 ps.
 set clock_detach_masters fakeram*
 # Strong buffers alone keep the insertion delay, which the top's registers
 # must match, near 260 ps at SS.
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_max_slew 50
+set clock_max_slew 40
 set clock_max_skew 30
 set clock_ndr root_only
 

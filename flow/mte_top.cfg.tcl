@@ -79,11 +79,12 @@ set place_density 0.60
 # One tree for the top's registers and the slices' clock pins, which the
 # builder places early by each slice's insertion delay from its timing view.
 # The bound on skew keeps the port registers near the mean arrival that the
-# port budgets count from.
+# port budgets count from. The slew aim leaves room under the 60 ps limit at
+# TT for the extracted wires: aimed at 50 ps, eight slice flops read 65 ps.
 set clock_detach_masters {}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_max_slew 50
+set clock_max_slew 40
 set clock_max_skew 30
 set clock_ndr root_only
 

@@ -1,4 +1,3 @@
-# Layout picture of a placed or routed level from its DEF, for the documents.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
