@@ -101,6 +101,10 @@ class Netlist:
 
 
 # TRACE
+# Buffers and the delay cells of hold repair pass a chain unchanged
+REPEATERS = ("BUF", "HB")
+
+
 def trace(netlist, index, box_chains):
     """Flops and inversions from scan_in[index] to scan_out[index], walked backwards."""
     net = f"scan_out[{index}]"
@@ -109,6 +113,7 @@ def trace(netlist, index, box_chains):
     latches = 0
     boxes = []
     seen = set()
+    near_port = True
     while net != f"scan_in[{index}]":
         if net in seen:
             raise Failure(f"{netlist.module} chain {index}: loop at net {net}")
@@ -117,11 +122,13 @@ def trace(netlist, index, box_chains):
             raise Failure(f"{netlist.module} chain {index}: net {net} has no driver")
         name, pin, bit = netlist.drivers[net]
         cell, pins = netlist.instances[name]
+        if not cell.startswith(REPEATERS):
+            at_port, near_port = near_port, False
         if cell.startswith("SDFH"):
             flops += 1
             inversions += 1
             net = pins["SI"]
-        elif cell.startswith("BUF"):
+        elif cell.startswith(REPEATERS):
             net = pins["A"]
         elif cell.startswith("INV"):
             inversions += 1
@@ -129,7 +136,7 @@ def trace(netlist, index, box_chains):
         elif cell.startswith("DLL"):
             latches += 1
             net = pins["D"]
-        elif cell.startswith("AND2") and net == f"scan_out[{index}]":
+        elif cell.startswith("AND2") and at_port:
             enable = [key for key in ("A", "B") if reaches_port(netlist, pins[key], "scan_en")]
             if len(enable) != 1:
                 raise Failure(f"{netlist.module} chain {index}: {name} does not gate with scan_en")
@@ -152,7 +159,7 @@ def box_input(netlist, index, module):
     while grown:
         grown = False
         for name, (cell, pins) in netlist.instances.items():
-            if cell.startswith("BUF") and pins.get("A") in nets and pins["Y"] not in nets:
+            if cell.startswith(REPEATERS) and pins.get("A") in nets and pins["Y"] not in nets:
                 nets.add(pins["Y"])
                 grown = True
     for name, (cell, pins) in netlist.instances.items():
@@ -169,7 +176,7 @@ def reaches_port(netlist, net, port):
             return False
         name, _, _ = netlist.drivers[net]
         cell, pins = netlist.instances[name]
-        if not cell.startswith("BUF"):
+        if not cell.startswith(REPEATERS):
             return False
         net = pins["A"]
     return True

@@ -53,3 +53,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops take their scan twins after the floorplan and are stitched by location after placement; test_mode opens the clock gates and bypasses the reset synchronizers only in test"
+
+# AXI fields that the engine's traffic fixes: 32-byte aligned reads of at
+# most 16 beats, single-beat 16-byte writes from the slices alone
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+         "m_axi_awid[8]", "m_axi_wlast"]
+reason = "reads are 32-byte aligned bursts of at most 16 beats, writes are single 16-byte beats, and only slices write, so the source bit of the write ID that marks the root fetch is 0 (interface specification, AXI manager)"
+
+# Inputs that the interface specification ignores
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "paddr[0]", "paddr[1]", "pprot[0]", "pprot[1]", "pprot[2]"]
+reason = "SLVERR and DECERR both set bit 1 of a response, which alone marks an error; APB addresses are word addresses and the protection bits are ignored (interface specification, APB and AXI ports)"
