@@ -7,7 +7,7 @@ source flow/load.tcl
 # the few picoseconds that a slice loses in the chip's flat timing. No
 # buffer is taken out, since every port keeps the buffer next to its pin.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 

@@ -7,7 +7,8 @@ source flow/load.tcl
 # every port keeps the buffer next to its pin.
 set rules $platform/rcx_patterns.rules
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $rules] -repair_args {-skip_buffer_removal}
+    -extract_args [list -ext_model_file $rules] -repair_args {-skip_buffer_removal} \
+    -design_args [list -slew_margin $slew_margin]
 
 # FILLERS
 filler_placement [lmap vt {L SL} { string cat FILLER*_ASAP7_75t_$vt }]

@@ -9,6 +9,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
-repair_design
+# A margin on slew covers the difference between the estimated and the
+# extracted wires
+repair_design -slew_margin $slew_margin
 
 save_stage

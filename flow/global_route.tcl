@@ -8,7 +8,7 @@ repair_antennas
 # TIMING ON ROUTES
 # No buffer is taken out, since every port keeps the buffer next to its pin
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 

@@ -43,12 +43,13 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
     link_design $level_design
 }
 # The flow times the paths from the scan inputs too, so that they get their
-# hold repair for shift. Behind the tree, clocks are propagated and the port
-# budgets count from the mean arrival at the registers.
+# hold repair for shift, and frees the level's test controls that need a
+# buffer tree repaired for slew. Behind the tree, clocks are propagated and
+# the port budgets count from the mean arrival at the registers.
 proc read_constraints {} {
-    global level_design
+    global level_design free_test_ports
     read_sdc constraints/$level_design.func.sdc
-    unset_case_analysis [get_ports {scan_in[*]}]
+    unset_case_analysis [get_ports [concat {scan_in[*]} $free_test_ports]]
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }

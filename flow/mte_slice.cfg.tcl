@@ -74,6 +74,13 @@ set clock_max_skew 30
 set clock_ndr root_only
 
 # REPAIR MARGINS
+# Freed, the slice's scan and test enables would be timed against the
+# functional input budget at 1 GHz; held, their trees met sign-off's slew
+# limits, so the flow frees none of them.
+set free_test_ports {}
+# Slew is kept 10% under each limit: the top's scan enable tree came out 2%
+# over the limit at SS in sign-off's extraction with no margin.
+set slew_margin 10
 set setup_margin 20
 set hold_margin 10
 set routed_setup_margin 5

@@ -89,6 +89,15 @@ set clock_max_skew 30
 set clock_ndr root_only
 
 # REPAIR MARGINS
+# The top's scan and test enables have no budget in the functional mode,
+# where they are held by case analysis, so the timer gives their nets no
+# slew. The flow frees them, so that repair sees and mends the slew of
+# their buffer trees: held, the scan enable tree reached 326 ps at SS
+# against the 320 ps limit.
+set free_test_ports {scan_en test_mode}
+# Slew is kept 10% under each limit: the top's scan enable tree came out 2%
+# over the limit at SS in sign-off's extraction with no margin.
+set slew_margin 10
 set setup_margin 20
 set hold_margin 10
 set routed_setup_margin 5

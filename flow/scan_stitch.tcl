@@ -116,6 +116,10 @@ proc chain_ends {index} {
     }
     set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
     set gate [[driver_of $out_net] getInst]
+    # Past the port's own buffer
+    while {[is_repeater $gate]} {
+        set gate [[driver_of [[$gate findITerm A] getNet]] getInst]
+    }
     if {[regexp {^TIELO} [[$gate getMaster] getName]]} {
         odb::dbInst_destroy $gate
         set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
