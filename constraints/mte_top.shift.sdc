@@ -61,3 +61,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Nor has one back into pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# RESETS
+# The core reset reaches the APB side at the core-reset flag's clear and,
+# with test_mode at 1, through the flag's bypass. It keeps a bound like the
+# other crossings, one core period after its 5 ns budget outside, which the
+# timer counts from the registers' clock arrival (about 0.8 ns at SS).
+set_max_delay 7000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]

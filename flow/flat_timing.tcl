@@ -202,6 +202,19 @@ with_output_to_variable worst_path {
     report_checks -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 }
 
+# Between registers and macros alone. Read flat, the port budgets count
+# from the mean arrival at every flop, the slices' included, where the
+# specification counts them from the top's registers; the top's own
+# sign-off judges the ports, and the verdict here takes the rest.
+set internal [lindex [find_timing_paths -path_delay $side -from [all_registers] -to [all_registers] \
+    -group_path_count 1 -sort_by_slack] 0]
+if {$internal eq ""} {
+    fail "no $check path between registers"
+}
+set internal_slack [get_property $internal slack]
+set internal_ends [list [get_full_name [get_property $internal startpoint]] \
+    [get_full_name [get_property $internal endpoint]]]
+
 # PATHS ACROSS THE SLICE BOUNDARY
 # Paths from one slice to another through the top count in both directions.
 set boundary [dict create \
@@ -273,8 +286,9 @@ if {!$spef_read} {
     puts $report "parasitics: every loaded net annotated; $unloaded drivers without load have none"
 }
 puts $report ""
-puts $report [format "worst %s slack: %.1f ps" $check $worst_slack]
-puts $report "total negative $check slack: $tns ps"
+puts $report [format "worst %s slack: %.1f ps (ports included)" $check $worst_slack]
+puts $report "total negative $check slack: $tns ps (ports included)"
+puts $report [format "worst %s slack between registers: %.1f ps, %s to %s" $check $internal_slack {*}$internal_ends]
 puts $report ""
 dict for {direction ranked} $crossing {
     puts $report "WORST [string toupper $check] PATHS, [string toupper $direction]"
@@ -316,9 +330,10 @@ puts $report $worst_path
 close $report
 
 # VERDICT
-puts [format "flat %s slack at %s, %s: %.1f ps, total %s ps" $check $corner $mode $worst_slack $tns]
-if {$worst_slack < 0} {
-    fail [format "%s slack %.1f" $check $worst_slack]
+puts [format "flat %s slack at %s, %s: %.1f ps between registers; %.1f ps, total %s ps with the ports" \
+    $check $corner $mode $internal_slack $worst_slack $tns]
+if {$internal_slack < 0} {
+    fail [format "%s slack %.1f between registers" $check $internal_slack]
 }
 if {$development} {
     puts "FLAT INCOMPLETE: development run, parasitics not demanded"

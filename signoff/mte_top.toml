@@ -1,5 +1,8 @@
 include = "signoff/mte_top.limits.toml"
 design = "designs/mte_top.json"
+# The top holds eight slices' layouts: its extraction, timing and decks run
+# several times as long as the slice's
+patience = 3
 
 [files]
 synth = "build/top/synth.v"
@@ -69,3 +72,38 @@ reason = "reads are 32-byte aligned bursts of at most 16 beats, writes are singl
 what = "unread_input"
 names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "paddr[0]", "paddr[1]", "pprot[0]", "pprot[1]", "pprot[2]"]
 reason = "SLVERR and DECERR both set bit 1 of a response, which alone marks an error; APB addresses are word addresses and the protection bits are ignored (interface specification, APB and AXI ports)"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_request", "u_regs.apb_ack", "u_regs.irq_level"]
+reason = "the APB request into clk, and its acknowledge and the interrupt level into pclk, each through a two-flop synchronizer (mte_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.release_stage"]
+modes = ["func"]
+reason = "the APB reset clears its synchronizer at once and is released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.release_stage", "u_apb.u_core_flag.release_stage"]
+modes = ["func"]
+reason = "the core reset clears its synchronizer and the APB side's core-reset flag at once; both release through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_write", "u_apb.apb_wdata", "u_apb.apb_strb", "u_apb.apb_addr"]
+reason = "held in pclk flops from before apb_request rises until the acknowledge returns; the core takes them once the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_rdata", "u_regs.apb_error"]
+reason = "held in clk flops while apb_ack is up; the APB side takes them once the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.sts_spill_seen"]
+reason = "revision a0 ties each slice's spill flag low; in revision b0 it is a register on clk, the top's own clock"

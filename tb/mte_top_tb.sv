@@ -226,6 +226,16 @@ module mte_top_tb;
 
   // PORT CHECKS
   bit reset_done = 0;
+
+  // Gate-level runs start every flop in some state, and the slices' RTL
+  // checks its invariants from the first edge at which its registered reset
+  // reads 1, which can be before the power-up reset has reached it. The
+  // design's assertions are checked once that reset has reached every flop.
+  initial begin
+    $assertoff;
+    wait (reset_done);
+    $asserton;
+  end
   bit irq_must_be_low = 0;
 
   always @(posedge clk) begin
