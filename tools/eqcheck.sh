@@ -23,11 +23,12 @@ awk '$1 == "wire" && $2 ~ /^spare_/ { name = $2; sub(/;$/, "", name); spare[name
      skip && /\);[ \t]*$/ { skip = 0 }' "$netlist" > "$work/in/net.v"
 
 # A tied spare net that reached any pin but a scan input, or the gate of a
-# scan output, would hide logic from the check.
+# scan output (which drives the port or the port's buffer), would hide
+# logic from the check.
 misuse=$(awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / { cell = $2; text = "" }
               cell != "" { text = text $0 }
               cell != "" && /\);[ \t]*$/ {
-                  if (text !~ /\.Y\(scan_out\[/) {
+                  if (text !~ /\.Y\(scan_out\[/ && cell !~ /^scan_out_gate_/) {
                       while (match(text, /\.[A-Za-z0-9]+\(spare_[^)]*\)/)) {
                           pin = substr(text, RSTART + 1, RLENGTH - 1)
                           text = substr(text, RSTART + RLENGTH)
