@@ -25,18 +25,35 @@ awk '$1 == "wire" && $2 ~ /^spare_/ { name = $2; sub(/;$/, "", name); spare[name
 # A tied spare net that reached any pin but a scan input, or the gate of a
 # scan output (which drives the port or the port's buffer), would hide
 # logic from the check.
-misuse=$(awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / { cell = $2; text = "" }
+misuse=$(awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / { master = $1; cell = $2; text = "" }
+              NR != FNR && FNR == 1 {
+                  for (net in input_of)
+                      if (net ~ /^scan_out\[/)
+                          for (step = input_of[net]; step != ""; step = input_of[step])
+                              buffered[step] = 1
+              }
               cell != "" { text = text $0 }
               cell != "" && /\);[ \t]*$/ {
-                  if (text !~ /\.Y\(scan_out\[/ && cell !~ /^scan_out_gate_/) {
-                      while (match(text, /\.[A-Za-z0-9]+\(spare_[^)]*\)/)) {
+                  if (NR == FNR) {
+                      # The input of each buffer by its output, to follow the
+                      # scan outputs back through their buffers
+                      if (master ~ /^(BUF|HB)/ && match(text, /\.Y\([^)]*\)/)) {
+                          output = substr(text, RSTART + 3, RLENGTH - 4)
+                          if (match(text, /\.A\([^)]*\)/))
+                              input_of[output] = substr(text, RSTART + 3, RLENGTH - 4)
+                      }
+                  } else {
+                      gate = text ~ /\.Y\(scan_out\[/
+                      if (match(text, /\.Y\([^)]*\)/) && (substr(text, RSTART + 3, RLENGTH - 4) in buffered))
+                          gate = 1
+                      while (!gate && match(text, /\.[A-Za-z0-9]+\(spare_[^)]*\)/)) {
                           pin = substr(text, RSTART + 1, RLENGTH - 1)
                           text = substr(text, RSTART + RLENGTH)
                           if (pin !~ /^SI\(/) print cell "." pin
                       }
                   }
                   cell = ""
-              }' "$work/in/net.v")
+              }' "$work/in/net.v" "$work/in/net.v")
 if [ -n "$misuse" ]; then
     echo "eqcheck.sh: spare nets reach logic: $misuse" >&2
     exit 5
