@@ -96,8 +96,10 @@ First review
      - a0 registers each slice's read valid and ``mrd_hdr`` and
        ``spill_any`` beside the arbiter (kept by name) and keeps 150 ps of
        slack on request-to-grant.
-     - placed top: the hook flops are present; request-to-grant slack after
-       the clock tree and the b0 gate count are not yet run
+     - routed top (``make hook-top LAYOUT_STAGE=5_3_final``): all 17 hook
+       flops present, request-to-grant slack +213.4 ps at SS on extracted
+       wires with the clock tree; the b0 gate count and the b0 bench run
+       wait for revision b0
      - open
    * - DR-9
      - NUM_CTX below 16; CTX_LIMIT 0 never ends; configuration rewritten
@@ -112,8 +114,8 @@ First review
    * - DR-10
      - A 90 x 150 um slice cannot hold the cells at 53%.
      - medium
-     - Outline from the first synthesis's area at 53%: 101.5 x 192.2 um.
-     - the flow's target check on the placed slice (53.5%)
+     - Outline from the routed slice's area at 53%: 106.7 x 192.2 um.
+     - the flow's target check on the routed slice (53.2%)
      - passes
    * - DR-11
      - Clock latency from a west root could eat the port budgets; slice
@@ -122,8 +124,12 @@ First review
      - One balanced tree for the top's registers with the slices' clock
        pins early by their insertion delay; port registers within 50 ps of
        the mean.
-     - sign-off's clocks check at the top and flat timing; no clock tree is
-       built yet
+     - flat timing of the routed levels (``make flat-timing``): at SS the
+       slices' flops see the clock 13.7 ps after the top's registers on
+       average, and the worst paths across the boundary have +79 ps (top to
+       slice) and +101 ps (slice to top) of setup slack; the top's clock
+       report puts its port registers within 15 ps of the mean. Sign-off's
+       clocks check at the top has not completed a run yet.
      - open
 
 Second review
@@ -157,9 +163,9 @@ Second review
      - high
      - The 17 hook flops are kept by name through synthesis
        (``set_dont_touch``).
-     - synthesized and placed top netlists hold all 17; the check of the
-       routed netlist is not yet run
-     - open
+     - synthesized, placed and routed top netlists hold all 17
+       (``make hook-top``, also with ``LAYOUT_STAGE=5_3_final``)
+     - passes
    * - R2-3
      - A slice replaces a read request that the top has already granted, so
        the slice counts the wrong request as issued.

@@ -7,8 +7,8 @@ stop. Ports, registers and protocols are in the interface specification.
 Pins
 ----
 
-The top is a rectangle with its long edge on the south, 911.52 um by
-233.28 um in revision a0's placement.
+The top is a rectangle with its long edge on the south, 952.992 um by
+250.56 um in revision a0's layout.
 
 =====  ======  ==============================================================
 edge   layer   pins, in order

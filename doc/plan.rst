@@ -359,13 +359,15 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is 101.52 um by 192.24 um (aspect 1.89), with a core of 99.36 um by
-190.08 um. Its outline comes from the first placement of the first
-synthesis: the cells took 7,242 um2 once scan flops, spares, taps and sizing
-were in, and the four SRAMs 2,819 um2, so 10,061 um2 at 53% needs a core of
-18,980 um2. A width of 95 um would have needed a height over 2:1. The die is a
-whole number of 0.432 um steps wide (sites, M3 and M5 tracks) and of 2.16 um
-steps tall (rows, M4 tracks), so the top can place every copy on its grid.
+The slice is 106.704 um by 192.24 um (aspect 1.80), with a core of
+104.544 um by 190.08 um (19,871 um2). Its outline comes from the first
+routed slice: cells and taps took 7,696 um2 once the clock tree, the port
+buffers and hold repair were in, and the four SRAMs 2,819 um2, so 10,515 um2
+at 53% needs a core of 19,840 um2. The placed slice holds about 52% of its
+core and the routed one 53%. A width of 95 um would have needed a height over
+2:1. The die is a whole number of 0.432 um steps wide (sites, M3 and M5
+tracks) and of 2.16 um steps tall (rows, M4 tracks), so the top can place
+every copy on its grid.
 
 The SRAMs stand in two columns along the side edges, from the south:
 
@@ -379,8 +381,10 @@ west    MY         256x32 tags, 128x64 type cache   east, into the core
 The bank's logic sits between its data and tag SRAMs next to the south pins,
 the stack beside its SRAM and the header parser beside the type cache, with
 the contexts and extractor in the middle column. Each column starts on an
-M4 track so the SRAM pins land on tracks; the keep-out around each SRAM is
-2.16 um and row pieces under 14 um are dropped. Every port is on the south
+M4 track so the SRAM pins land on tracks, and the SRAMs of a column stand
+2.16 um apart, since the router left an M4 wire too close to an SRAM's
+obstruction where two touched. The keep-out around each SRAM is 2.16 um and
+row pieces under 14 um are dropped. Every port is on the south
 edge on M3 and M5, ``clk`` at its middle and the other 684 between the two
 bottom SRAMs, which block M1 to M4 beneath them. Signal routing uses M2 to
 M5.
@@ -388,16 +392,20 @@ M5.
 Top
 ~~~
 
-The eight slices stand in one row, unrotated, above a 38.88 um logic strip
+The eight slices stand in one row, unrotated, above a 56.16 um logic strip
 along the south edge, all with their pins facing it. The channels between
 slices are 10.368 um (the limit is 12 um) and hold no rows. The die is
-911.52 um by 233.28 um. The strip holds the AXI and barrier registers under
-their pins, the per-slice broadcast and request registers beside each slice,
-the crossbar and arbiter at the centre, and the APB block, registers and
-synchronizers at the west end beside the APB pins. South pins are placed by
-the frozen order of the interface specification, each bus from bit 0 at the
-west, on M5; APB, scan, clocks and resets are on the west edge on M4. Signal
-routing uses M2 to M7.
+952.992 um by 250.56 um. The strip's height is set by the wires that run
+along it: the read broadcast, the write gather, the crossbar and the request
+buses all pass under the middle slices, and at 38.88 um global routing
+found 4,175 nets crossing the strip there against 4,044 tracks. The strip
+holds the AXI and barrier registers under their pins, the per-slice
+broadcast and request registers beside each slice, the crossbar and arbiter
+at the centre, and the APB block, registers and synchronizers at the west
+end beside the APB pins. South pins are placed by the frozen order of the
+interface specification, each bus from bit 0 at the west, on M5; APB, scan,
+clocks and resets are on the west edge on M4. Signal routing uses M2 to M7,
+and every switching port has a buffer of its own beside its pin.
 
 Power grid
 ~~~~~~~~~~
@@ -446,12 +454,66 @@ Clocking
 --------
 
 ``clk`` enters each slice at the middle of its south edge and the slice
-builds its own tree from that pin, LVT buffers, with clock gates balanced
-into it. At the top ``clk`` enters on the west edge; one balanced tree feeds
-the top's registers, port registers included, and the eight slice clock
-pins, the slice pins early by the slice's insertion delay from its timing
-view, so slice flops and top registers see one latency. Sign-off counts port
-budgets from the mean clock arrival at the top's registers and wants each
-port register within 50 ps (5% of the period) of that mean. ``pclk`` has a tree of its own
-at the APB block. The clock trees are not built yet: the figures in the
-README are from placement with ideal clocks.
+builds its own tree from that pin, of LVT buffers (BUFx24 at the root,
+BUFx8 to BUFx16f below), with its clock gates balanced into it. The tree
+aims at 40 ps of slew at the register pins and 30 ps of skew. The SRAMs'
+clock pins are taken off the clock before the tree is built and each is
+joined afterwards to the nearest leaf that no clock gate lies behind; left
+on, the tree builder gave them a tree of their own, clocked well ahead of
+the flops beside them. After the tree the scan chains are reordered so that
+the flops of one leaf follow each other, which cut the links across leaves
+(each one a hold risk in shift) from about 12,000 to about 600.
+
+At the top ``clk`` enters on the west edge; one balanced tree feeds the
+top's registers, port registers included, and the eight slice clock pins.
+The slice's timing view carries its insertion delay (``min_clock_tree_path``
+and ``max_clock_tree_path``), and the tree builder places the slice pins
+early by it, so slice flops and top registers see one latency. Sign-off
+counts port budgets from the mean clock arrival at the top's registers and
+wants each port register within 50 ps (5% of the period) of that mean.
+``pclk`` has a tree of its own at the APB block. The latency at SS comes to
+about 650 ps, above the 500 ps aimed at: the eastern slices' pins are 800 um
+from the clock pin, so the slices' pins see the clock at about 360 to 400 ps
+and the slices add about 260 ps. The flat timing of both levels measures the
+difference between the top's registers and the slices' flops.
+
+The flow's constraints are the functional mode's, with the scan inputs
+free so that the paths from them get their hold repair; the clock is
+propagated from the tree onward, and the port budgets are read again after
+the tree so that they count from the mean arrival.
+
+Layout stages
+-------------
+
+Each level runs the same stages, each saving a database that the next one
+reads, and each rerun only when the content of its inputs changes. The
+slice is routed first; its views from the placed slice serve the top's
+synthesis and placement, and those from the routed slice the top's clock
+tree and everything after it.
+
+=================  ==========================================================
+stage              work
+=================  ==========================================================
+2_1_floorplan      outline, macros, pins
+2_2_scan           flops swapped for their scan twins
+2_3_tapcell        taps and row ends
+2_4_pdn            power grid
+3_1_global         global placement, port buffers, electrical repair
+3_2_spares         spare clusters
+3_3_chains         scan chains stitched by location
+3_4_placed         legal placement
+4_1_cts            clock tree, SRAM clocks joined, chains reordered by leaf
+4_2_repair         setup and hold repair on the tree
+5_1_groute         global route, antenna repair, repair on the routes
+5_2_droute         detailed route
+5_3_final          repair on extracted wires in rounds, fillers, DEF,
+                   netlist, SPEF
+6_final            GDS with the cells' and the slice's layouts
+=================  ==========================================================
+
+Setup is repaired at SS and hold at FF with both corners loaded; the repair
+aims 20 ps past setup and 10 ps past hold on the estimates, and 5 ps each on
+the extracted wires. No repair takes out a buffer, so every port keeps the
+buffer next to its pin. The slice's timing views are written one corner per
+run, from the routed slice with its extracted parasitics and with the clock
+port's drive taken off.

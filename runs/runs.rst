@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row per run that decided something. Slack is setup slack at SS with
-ideal clocks and placement parasitics unless a row says otherwise; no run has
-reached the clock tree or global routing yet, so hold, overflow and DRC are
-not measured. Each run's record is beside this file.
+One row per run that decided something. Slack is setup slack at SS: with
+ideal clocks and placement parasitics up to run 4, and from run 12 on with
+the clock tree and extracted wires, from the flow's own report or, where the
+row says so, from the sign-off command. Hold is the worst hold slack at FF.
+DRC counts the router's markers. Each run's record is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +65,72 @@ not measured. Each run's record is beside this file.
      - not run
      - 164,233 (78.1%)
      - placement_a8bd0ca.rst
+   * - 12
+     - slice
+     - 3e628bb
+     - routed
+     - -20.0
+     - -73.1
+     - 8,773 hold buffers
+     - none
+     - 1
+     - 11,097 (59%)
+     - first_route.rst
+   * - 13
+     - slice
+     - 3e628bb
+     - sign-off run 1 on run 12
+     - -10.9
+     - -24.4
+     - -71.3 (shift)
+     - none
+     - 1
+     - 11,097 (59%)
+     - first_route.rst
+   * - 14
+     - slice
+     - 70c9e53, flow 6da9b6e
+     - routed; sign-off run 2
+     - +15.1 (sign-off)
+     - 0
+     - +9.2
+     - none
+     - 0
+     - 10,514 (55.7%)
+     - first_route.rst
+   * - 15
+     - top
+     - 70c9e53, strip 38.88 um
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - 4,175 nets over 4,044 tracks
+     - not reached
+     - not reached
+     - first_route.rst
+   * - 16
+     - slice
+     - 70c9e53, flow da99ca6
+     - routed; sign-off run 3, SIGNOFF PASS
+     - +17.2 (sign-off)
+     - 0
+     - +6.4
+     - none
+     - 0
+     - 10,566 (53.2%)
+     - first_route.rst
+   * - 17
+     - top
+     - 70c9e53, flow da99ca6
+     - routed; sign-off run 1
+     - +11.8
+     - 0
+     - see record
+     - none
+     - 0
+     - 172,598 (73.1%)
+     - first_route.rst
 
 Function and throughput runs:
 
