@@ -440,7 +440,7 @@ and on through the top's ``clk`` flops of the same stripe, with a DLLx1
 lockup latch after each slice; chain 16 takes the ``pclk`` flops. Chains
 invert at every flop, since SDFH has only QN. A flop that feeds only another
 flop's D, as in a synchronizer, is chained right before it. ``scan_out`` is an
-AND of the last flop with ``scan_en``.
+AND of the last flop with ``scan_en``, with a port buffer of its own.
 
 Spare cells take about 3% of the cell area at each level, in clusters on a
 grid of under 22 um pitch, placed after global placement. A cluster holds
@@ -448,7 +448,10 @@ NAND2, NOR2, INV, AND2, OR2, AOI22, AO22 and SDFH, plus a TIELO; ASAP7 has no
 MUX2 cell, so an AO22 with the cluster's inverter stands in for one. The SDFH
 spares are clocked and chained with D tied low. Two extra clusters of four
 sets sit beside the arbiter at the top. Every constant output has a tie cell
-of its own, so ``sts_spill_seen`` is a TIELO that b0 can cut above M1.
+of its own, so ``sts_spill_seen`` is a TIELO that b0 can cut above M1. The
+spares are fixed in place once legally placed, so that neither the
+placement's improvement nor repair draws a spare flop towards its chain
+neighbours.
 
 Clocking
 --------

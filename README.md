@@ -33,8 +33,8 @@ through a whole sign-off run. Each figure names its run in
 | routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | `make check`, runs 16, 17 |
 | SLVT share | at most 32% of cells | slice 5.6%, top 14.9% (routed) | `make vt-share` |
 | spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.6%, 21.7 um | `make check` |
-| static IR drop | 1.0% slice, 1.9% top | slice 0.18% (sign-off); top: see below | run 16 |
-| clock skew at port registers | within 5% of the period of the mean | slice 16.7 ps (sign-off); top port flops within 21 ps | run 16, `make clock-report` |
+| static IR drop | 1.0% slice, 1.9% top | slice 0.18% VDD, 0.17% VSS (sign-off); top: see below | run 16 |
+| clock skew at port registers | within 5% of the period of the mean | slice 22.2 ps at SS (sign-off, clock pin slew 54.2 ps at TT); top port flops within 15 ps at SS | run 16, `make clock-report` |
 | b0 request-to-grant slack | at least 150 ps | +213.4 ps routed, all 17 hook flops kept | `make hook-top` |
 | cells per slice | 28,000 planned | 33,875 at synthesis (NUM_CTX 16, the lowest allowed) | run 16 |
 | cells at the top | 17,000 planned | 29,492 at synthesis | run 17 |
