@@ -140,6 +140,12 @@ parasitics and corners, and failed these::
             fail setup/shift/SS: -5.577 ns (at least 0), rst_n to u_apb.prdata[2]$_DFFE_PP_/D
             fail hold/shift/FF: -0.007429 ns (at least 0), scan_in[0] to u_slice0/scan_in[0]
 
+and later in the run::
+
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.1953 % (at most 1.9), 15.4 mV at u_slice3 (417.72, 152.28)
+            fail drop/VSS: 2.3149 % (at most 1.9), 16.2 mV at u_slice6 (768.744, 152.281)
+
 Setup at SS in the functional mode passed, as did hold at FF and every
 check at TT. The causes and what follows:
 
@@ -149,6 +155,13 @@ check at TT. The causes and what follows:
   invariant checks fire on the random state. The top bench now turns the
   design's assertions on once the power-up reset has been held for 30
   cycles.
+- gatesim, once more: with the assertions held until the reset has reached
+  every flop (``--only gatesim``), every run still fails from a random or
+  all-ones start, with bitmap lines read as 0 where marks were expected or
+  with the watchdog. The top's RTL bench fails the same way under Verilator
+  with ``+verilator+rand+reset+2`` (test ``registers``: 176 lines) and
+  passes from a zero start, so the fault is a register or a bench variable
+  that the power-up reset leaves as it was; it is not found yet.
 - crossings: most entries were missing from the configuration (the APB
   synchronizers, the qualified APB fields, both reset synchronizers, the
   slices' spill flag, a tie in a0); they are listed now. The rest is real:
@@ -167,6 +180,10 @@ check at TT. The causes and what follows:
 - slack in shift: the core reset's path into the APB side was held to the
   1 ns clk-to-pclk bound counted after its own 5 ns input budget. The shift
   constraints now give it one core period after that budget.
+- ir: the top's M6 straps (0.288 um at 8.64 um) and M7 straps (0.544 um
+  at 17.28 um) carry the slices' current from the top's M7 pins, and the
+  drop is worst over the middle slices; the grid over the slices needs
+  widening.
 - hold in shift at FF: the functional constraints, which the flow times,
   give the top's scan inputs no input window, so the flow repaired no hold
   on them; 7.4 ps are missing at a slice's scan input.

@@ -33,7 +33,7 @@ through a whole sign-off run. Each figure names its run in
 | routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | `make check`, runs 16, 17 |
 | SLVT share | at most 32% of cells | slice 5.6%, top 14.9% (routed) | `make vt-share` |
 | spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.6%, 21.7 um | `make check` |
-| static IR drop | 1.0% slice, 1.9% top | slice 0.18% VDD, 0.17% VSS (sign-off); top: see below | run 16 |
+| static IR drop | 1.0% slice, 1.9% top | slice 0.18% VDD, 0.17% VSS; top 2.20% VDD, 2.31% VSS (misses) | runs 16, 17 |
 | clock skew at port registers | within 5% of the period of the mean | slice 22.2 ps at SS (sign-off, clock pin slew 54.2 ps at TT); top port flops within 15 ps at SS | run 16, `make clock-report` |
 | b0 request-to-grant slack | at least 150 ps | +213.4 ps routed, all 17 hook flops kept | `make hook-top` |
 | cells per slice | 28,000 planned | 33,875 at synthesis (NUM_CTX 16, the lowest allowed) | run 16 |
@@ -48,15 +48,13 @@ The top's first sign-off run (run 17, flow da99ca6) passed structure,
 design, bench, coverage, mutants, equivalence, the RTL check, placement,
 grid, LVS, power, parasitics and corners, and setup and hold in the
 functional mode at every corner (setup +144.9 ps at SS, hold +10.5 ps at
-FF, by the slice's timing view). It failed gate-level simulation (a slice
-assertion firing on the random power-up state), crossings (missing entries,
+FF, by the slice's timing view). It failed gate-level simulation (from a random power-up state), crossings (missing entries,
 and the reset bypass below), electrical (the scan enable tree at 326 ps
 against 320 ps; one scan output without a port buffer) and three shift-mode
 timing items (the core reset into the APB side, -5.2 ns, and a 7.4 ps hold
-miss at a slice's scan input). Each is in `signoff/pending` with its cause
-and fix; the record in [runs/first_route.rst](runs/first_route.rst) has the
-report lines. DRC, static drop and the clock checks of that run had not
-finished when these figures were written.
+miss at a slice's scan input), and static drop (2.20% and 2.31% against
+1.9%). Each is in `signoff/pending` with its cause and fix; the record in
+[runs/first_route.rst](runs/first_route.rst) has the report lines.
 
 ## What is open
 
@@ -65,6 +63,14 @@ finished when these figures were written.
   scan-enable slew, spare placement and the shift mode's reset bound are
   in the flow and constraints; they change both levels' layouts, so the
   slice needs a new sign-off run before the top's next one.
+- Gate-level simulation of the top fails from a random power-up state,
+  and so does the top's RTL bench under Verilator with random initial values
+  (`+verilator+rand+reset+2`, test `registers`: 176 bitmap lines read as 0);
+  from a zero state both pass. Some register or bench variable that the
+  power-up reset does not set is at fault; it is not found yet.
+- The top's static drop is 2.20% (VDD) and 2.31% (VSS) against its 1.9%
+  share, worst over the middle slices: the M6 and M7 straps over the slices
+  need widening.
 - The core reset's test bypass (a multiplexer in `mte_rst_sync`) is
   synthesised into a form in which sign-off's crossing search sees the raw
   reset reach 1,329 registers with `test_mode` at 0. It needs the bypass
