@@ -121,6 +121,10 @@ clock enters at the west edge and the eastern slices' pins are 800 um away.
 Top sign-off run 1
 ------------------
 
+The run took over three hours, most of it in DRC over more than 200
+windows of the top's GDS; its DRC, clock, constraint, routing and levels
+checks had not finished when this record was written.
+
 The top's first sign-off run (flow da99ca6) passed lock, size, structure
 (once the constant AXI fields and ignored inputs were listed), design,
 bench, coverage, mutants, equiv, rtl, placement, grid, LVS, power,

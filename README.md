@@ -42,19 +42,23 @@ through a whole sign-off run. Each figure names its run in
 | mutants | 85% of 30, 70% of 20 control | both levels pass | sign-off |
 | scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists | `make scan-flush` |
 | no control output unknown after reset | four-state simulation | both levels, RTL, placed and routed netlists | `make xcheck` |
-| DRC, LVS | no class of error beyond a stock block's | slice passes; top LVS passes, DRC: see below | runs 16, 17 |
+| DRC, LVS | no class of error beyond a stock block's | slice passes; top LVS passes, DRC not finished (below) | runs 16, 17 |
 
 The top's first sign-off run (run 17, flow da99ca6) passed structure,
 design, bench, coverage, mutants, equivalence, the RTL check, placement,
 grid, LVS, power, parasitics and corners, and setup and hold in the
 functional mode at every corner (setup +144.9 ps at SS, hold +10.5 ps at
-FF, by the slice's timing view). It failed gate-level simulation (from a random power-up state), crossings (missing entries,
+FF, by the slice's timing view). It failed gate-level simulation (from a random power-up state), crossings
+(missing entries,
 and the reset bypass below), electrical (the scan enable tree at 326 ps
 against 320 ps; one scan output without a port buffer) and three shift-mode
 timing items (the core reset into the APB side, -5.2 ns, and a 7.4 ps hold
 miss at a slice's scan input), and static drop (2.20% and 2.31% against
 1.9%). Each is in `signoff/pending` with its cause and fix; the record in
-[runs/first_route.rst](runs/first_route.rst) has the report lines.
+[runs/first_route.rst](runs/first_route.rst) has the report lines. Its DRC
+(over 200 windows of the GDS), the clock, constraint and routing checks and
+the levels check had not finished when these figures were written, so the
+top has no recorded figures in `runs/signoff.csv` yet.
 
 ## What is open
 
