@@ -578,7 +578,8 @@ module mte_slice_tb;
     read_log_beats.push_back(int'(length) + 1);
     read_log_header.push_back(header);
     if (header)
-      header_count[start] = header_count.exists(start) ? header_count[start] + 1 : 1;
+      if (header_count.exists(start)) header_count[start]++;
+      else header_count[start] = 1;
   endtask
 
   task automatic issue_write(input logic [4:0] tag, input logic [47:0] address, input logic [127:0] data,
@@ -775,8 +776,8 @@ module mte_slice_tb;
     else if (loop_queue.size() > 0 && loop_ready[0] <= now + 1) begin
       reference = loop_queue[0];
       if (reference[12:10] != slice_id) begin
-        foreign_count[longint'(reference)] = foreign_count.exists(longint'(reference)) ?
-                                             foreign_count[longint'(reference)] + 1 : 1;
+        if (foreign_count.exists(longint'(reference))) foreign_count[longint'(reference)]++;
+        else foreign_count[longint'(reference)] = 1;
         sent = 1'b1;
       end
       else if (bi_credits > 0 && chance(send_rate)) begin

@@ -509,7 +509,8 @@ module mte_top_tb;
     for (int i = 0; i < bitmap_line_count; i++) begin
       address = check_bitmap_base + 48'(16 * i);
       got = memory.read_line(address);
-      want = expected_line.exists(address) ? expected_line[address] : '0;
+      want = '0;
+      if (expected_line.exists(address)) want = expected_line[address];
       if (got !== want) begin
         wrong_lines++;
         if (wrong_lines <= 4) describe_line(address, got, want);

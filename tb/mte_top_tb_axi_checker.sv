@@ -146,7 +146,8 @@ module mte_top_tb_axi_checker
   endfunction
 
   function automatic int unsigned fill_count(logic [47:0] line_address);
-    return fills.exists(line_address[47:4]) ? fills[line_address[47:4]] : 0;
+    if (!fills.exists(line_address[47:4])) return 0;
+    return fills[line_address[47:4]];
   endfunction
 
   function automatic bit in_bitmap(logic [47:0] address);
@@ -214,11 +215,14 @@ module mte_top_tb_axi_checker
     if (record.owned) begin
       if (writes_out.exists(record.line) && writes_out[record.line] > 0)
         bench_fail($sformatf("read of bitmap line %s while a write to it is outstanding (DR-5)", hex48({record.line, 4'h0})));
-      reads_out[record.line] = reads_out.exists(record.line) ? reads_out[record.line] + 1 : 1;
-      fills[record.line] = fills.exists(record.line) ? fills[record.line] + 1 : 1;
+      if (reads_out.exists(record.line)) reads_out[record.line]++;
+      else reads_out[record.line] = 1;
+      if (fills.exists(record.line)) fills[record.line]++;
+      else fills[record.line] = 1;
     end
     read_records[arid].push_back(record);
-    read_ids[arid] = read_ids.exists(arid) ? read_ids[arid] + 1 : 1;
+    if (read_ids.exists(arid)) read_ids[arid]++;
+    else read_ids[arid] = 1;
   endfunction
 
   function automatic void finish_read();
@@ -245,7 +249,8 @@ module mte_top_tb_axi_checker
         bench_fail($sformatf("slice %0d writes bitmap line %s of slice %0d", source, hex48(awaddr), line_owner(awaddr)));
       if (reads_out.exists(awaddr[47:4]) && reads_out[awaddr[47:4]] > 0)
         bench_fail($sformatf("write of bitmap line %s while a read of it is outstanding (DR-5)", hex48(awaddr)));
-      writes_out[awaddr[47:4]] = writes_out.exists(awaddr[47:4]) ? writes_out[awaddr[47:4]] + 1 : 1;
+      if (writes_out.exists(awaddr[47:4])) writes_out[awaddr[47:4]]++;
+      else writes_out[awaddr[47:4]] = 1;
       bitmap_writes++;
     end else if (spill_size != 0 && awaddr >= area && awaddr < area + 48'(spill_size)) begin
       spill_writes++;

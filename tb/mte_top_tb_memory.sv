@@ -112,26 +112,30 @@ module mte_top_tb_memory
 
   function automatic void write_word(logic [47:0] address, logic [63:0] value);
     logic [255:0] line;
-    line = store.exists(address[47:5]) ? store[address[47:5]] : '0;
+    line = '0;
+    if (store.exists(address[47:5])) line = store[address[47:5]];
     line[64 * address[4:3] +: 64] = value;
     store[address[47:5]] = line;
   endfunction
 
   function automatic logic [63:0] read_word(logic [47:0] address);
     logic [255:0] line;
-    line = store.exists(address[47:5]) ? store[address[47:5]] : '0;
+    line = '0;
+    if (store.exists(address[47:5])) line = store[address[47:5]];
     return line[64 * address[4:3] +: 64];
   endfunction
 
   function automatic logic [127:0] read_line(logic [47:0] address);
     logic [255:0] line;
-    line = store.exists(address[47:5]) ? store[address[47:5]] : '0;
+    line = '0;
+    if (store.exists(address[47:5])) line = store[address[47:5]];
     return address[4] ? line[255:128] : line[127:0];
   endfunction
 
   function automatic void write_line(logic [47:0] address, logic [127:0] value);
     logic [255:0] line;
-    line = store.exists(address[47:5]) ? store[address[47:5]] : '0;
+    line = '0;
+    if (store.exists(address[47:5])) line = store[address[47:5]];
     if (address[4]) line[255:128] = value;
     else            line[127:0] = value;
     store[address[47:5]] = line;
@@ -153,7 +157,8 @@ module mte_top_tb_memory
     logic [42:0]  key;
     logic [255:0] data;
     key = request.addr[47:5] + 43'(index);
-    data = store.exists(key) ? store[key] : '0;
+    data = '0;
+    if (store.exists(key)) data = store[key];
     if (index < 16 && request.poison[2 * index]) data[127:0] = '1;
     if (index < 16 && request.poison[2 * index + 1]) data[255:128] = '1;
     return data;
@@ -161,7 +166,8 @@ module mte_top_tb_memory
 
   function automatic void apply(write_t request);
     logic [255:0] line;
-    line = store.exists(request.addr[47:5]) ? store[request.addr[47:5]] : '0;
+    line = '0;
+    if (store.exists(request.addr[47:5])) line = store[request.addr[47:5]];
     for (int i = 0; i < 32; i++) begin
       if (request.strb[i]) line[8 * i +: 8] = request.data[8 * i +: 8];
     end
