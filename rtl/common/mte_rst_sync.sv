@@ -23,7 +23,22 @@ module mte_rst_sync (
     assert_stage <= {assert_stage[0], release_stage[1]};
   end
 
-  // In test mode the reset pin drives the design directly
-  assign rst_sync_n = test_mode ? rst_async_n : assert_stage[1];
+  // In test mode the reset pin drives the design directly. The selection is
+  // built from kit cells so that synthesis cannot fold it into the reset's
+  // loads: with test_mode at 0 the raw reset must stop at this gate.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_async_n),
+    .B1 (test_mode_n),
+    .B2 (assert_stage[1]),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
