@@ -52,8 +52,13 @@ set west_layer M4
 
 # POWER GRID
 # Rails on M1 and M2 and M5 straps in the strip and channels; M6 and M7
-# straps over the whole die. The M6 straps cross the slices' M5 supply pins,
-# and the M7 straps are the top's supply pins.
+# straps over the whole die. The M7 straps are the top's supply pins. Over
+# each slice the macro grid replaces the M6 straps by pairs 0.544 um wide
+# every 4.32 um, which cross the slice's M5 supply pins. At 8.64 um, sign-off's drop
+# analysis, which feeds each slice's current into its pins at the slice's
+# middle row, gave 2.2% (limit 1.9%), most of it along 1.8 um of those
+# 0.12 um pins to the nearest strap. The strip keeps the wider pitch for
+# its east-west wires.
 set pdn_pin_layers {M7}
 set pdn_straps {
     {M5 0.12 0.072 3.456 1.728}
@@ -64,8 +69,11 @@ set pdn_straps {
 set pdn_connects {
     {M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078}
 }
+set pdn_macro_straps {
+    {M6 0.544 0.096 4.32 0}
+}
 set pdn_macro_connects {
-    {M5 M6}
+    {M5 M6} {M6 M7 0.078}
 }
 
 # TAPS

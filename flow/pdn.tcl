@@ -23,9 +23,17 @@ foreach connect $pdn_connects {
 }
 
 # MACRO GRID
-# The core straps cross every macro; these vias join them to its supply pins.
+# The core straps cross every macro, unless the level gives the macros straps
+# of their own on that layer; the vias join them to its supply pins.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+if {[info exists pdn_macro_straps]} {
+    foreach strap $pdn_macro_straps {
+        lassign $strap layer width spacing pitch offset
+        add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing \
+            -pitch $pitch -offset $offset
+    }
+}
 foreach connect $pdn_macro_connects {
     lassign $connect lower upper cut_pitch
     if {$cut_pitch eq ""} {
