@@ -349,7 +349,10 @@ Wrappers
 Every SRAM (``mte_sram_256x128``, ``mte_sram_256x32``, ``mte_sram_256x64``,
 ``mte_sram_128x64``), clock gate (``mte_clk_gate``, ICG with its test enable
 on ``test_mode``) and synchronizer (``mte_sync``, ``mte_rst_sync``) is a
-wrapper module. SRAM read data are valid in the cycle after the read and
+wrapper module. The reset synchronizer's test bypass is an inverter and an
+AO22 of the kit, instantiated, so that synthesis cannot merge the selection
+into the reset's loads and the raw reset stops at that gate while
+``test_mode`` is 0. SRAM read data are valid in the cycle after the read and
 only then; a read in the same cycle as a write to the same address returns
 the old word.
 
@@ -418,8 +421,9 @@ slice  M5 straps, 0.12 um at 3.456 um   over the whole core and every SRAM,
                                         joined to the SRAMs' M4 supply pins;
                                         the slice's supply pins
 top    M5 straps in the strip           rows of the strip
-top    M6 straps, 0.288 um at 8.64 um   over the die, joined to the slices'
-                                        M5 pins
+top    M6 straps, 0.288 um at 8.64 um   over the strip and the channels
+top    M6 straps, 0.544 um at 4.32 um   over each slice (its macro grid),
+                                        joined to the slices' M5 pins
 top    M7 straps, 0.544 um at 17.28 um  the top's supply pins; V6 cuts at a
                                         0.078 um pitch to keep V6 spacing
 =====  ===============================  =====================================
@@ -428,6 +432,13 @@ The 3.456 um M5 pitch puts at least two straps of each net over the narrowest
 SRAM (8.36 um). The static-drop budget of 3% is shared as 1.0% inside the
 slice (from its M5 pins) and 1.9% at the top (from its M7 pins), with each
 SRAM counted at 2 mW and the 256x128 one at 4 mW.
+
+The sign-off drop analysis feeds each slice's current into its M5 pins at
+the slice's middle row. With M6 straps only every 8.64 um over the slices,
+that current ran up to 1.8 um along the 0.12 um pins and through two-cut V5
+arrays, and the top read 2.2% (VDD) and 2.3% (VSS). The wider and denser
+pairs over the slices shorten that run and double the cuts; the strip keeps
+the wider pitch, since its east-west wires need the M6 tracks.
 
 Scan and spares
 ~~~~~~~~~~~~~~~
