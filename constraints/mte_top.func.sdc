@@ -48,18 +48,13 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # ASYNCHRONOUS RESETS
-# Both resets enter only the asynchronous clears of their synchronizers'
-# first stages; one core period keeps the two stages of each in step.
+# Both resets enter only the asynchronous clears of their synchronizers;
+# with test_mode at 0 the bypass gate stops them before any data pin. One
+# core period keeps the two stages of each in step.
 # Bound on the asynchronous resets
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# With test_mode at 0 the synchronizers' test bypass passes only their last
-# stage, so neither reset reaches a data pin; the timer cannot see this
-# through the gates that the bypass became.
-set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
-# Likewise rst_n reaches no slice's synchronous reset pin
-set_false_path -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
 
 # CLOCK CROSSINGS
 # APB requests pass to clk, and acknowledges back to pclk, through two-flop
