@@ -97,7 +97,7 @@ First review
        ``spill_any`` beside the arbiter (kept by name) and keeps 150 ps of
        slack on request-to-grant.
      - routed top (``make hook-top LAYOUT_STAGE=5_3_final``): all 17 hook
-       flops present, request-to-grant slack +213.4 ps at SS on extracted
+       flops present, request-to-grant slack +178.6 ps at SS on extracted
        wires with the clock tree; the b0 gate count and the b0 bench run
        wait for revision b0
      - open
@@ -125,12 +125,14 @@ First review
        pins early by their insertion delay; port registers within 50 ps of
        the mean.
      - flat timing of the routed levels (``make flat-timing``): at SS the
-       slices' flops see the clock 13.7 ps after the top's registers on
-       average, and the worst paths across the boundary have +79 ps (top to
-       slice) and +101 ps (slice to top) of setup slack; the top's clock
-       report puts its port registers within 15 ps of the mean. Sign-off's
-       clocks check at the top has not completed a run yet.
-     - open
+       slices' flops see the clock 9.1 ps after the top's registers on
+       average, and the worst paths across the boundary have +95.7 ps (top
+       to slice) and +119.0 ps (slice to top) of setup slack; the top's
+       clock report puts its port registers within 15.1 ps of the mean.
+       Sign-off's clocks check at the top passes (run 19: port skew
+       15.6 ps at SS). The top's latency at SS is 656 ps, above the plan's
+       aim of 500 ps.
+     - passes
 
 Second review
 -------------

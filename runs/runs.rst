@@ -131,6 +131,28 @@ DRC counts the router's markers. Each run's record is beside this file.
      - 0
      - 172,598 (73.1%)
      - first_route.rst
+   * - 18
+     - slice
+     - 7b9fdd8, flow 0f3c669
+     - routed; sign-off run 4, SIGNOFF PASS
+     - +24.9 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - none
+     - 0
+     - 10,558 (53.1%)
+     - second_route.rst
+   * - 19
+     - top
+     - 7b9fdd8, flow 0f3c669
+     - routed; sign-off run 2, SIGNOFF PASS
+     - 0.0 at the lockup latches, +32.1 at the flops (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - none
+     - 0
+     - 172,670 (73.0%)
+     - second_route.rst
 
 Function and throughput runs:
 

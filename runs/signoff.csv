@@ -1,13 +1,28 @@
 name,figure,value
-mte_slice,cell_area_um2,7672.94
+mte_slice,cell_area_um2,7664.95
 mte_slice,core_area_um2,19871.7
 mte_slice,die_area_um2,20512.8
 mte_slice,excepted_endpoints,0
 mte_slice,exceptions,5
-mte_slice,hold_slack_ns,0.006449
+mte_slice,hold_slack_ns,0.009225
 mte_slice,period_ns,1
-mte_slice,power_mw,30.1735
-mte_slice,setup_slack_ns,0.017171
+mte_slice,power_mw,30.1654
+mte_slice,setup_slack_ns,0.024905
 mte_slice,synth_cells,33875
 mte_slice,timed_endpoints,51084
-mte_slice,wire_length_um,329552
+mte_slice,wire_length_um,328251
+mte_top,bench_cycles_per_object,3.58
+mte_top,bench_cycles_per_object_ctx8,5.95
+mte_top,cell_area_um2,8169.89
+mte_top,core_area_um2,50318
+mte_top,die_area_um2,238782
+mte_top,excepted_endpoints,401
+mte_top,exceptions,16
+mte_top,hold_slack_ns,0.009062
+mte_top,max_delays_ns,8
+mte_top,period_ns,1
+mte_top,power_mw,260.11
+mte_top,setup_slack_ns,0
+mte_top,synth_cells,29429
+mte_top,timed_endpoints,51585
+mte_top,wire_length_um,1.58621e+06

@@ -12,79 +12,59 @@ termination logic and the registers.
 
 ![Routed top: eight slices over the south logic strip](doc/images/mte_top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size.
-The slice gives SIGNOFF PASS; the top's first sign-off run fails the checks
-listed in [signoff/pending](signoff/pending). **RTL freeze: commit 70c9e53.**
-The layout figures below come from the flow at commit da99ca6 (RTL
-70c9e53); the commits after it change the flow, the top's constraints and
-configuration and its bench for the next sign-off round, and have not been
-through a whole sign-off run. Each figure names its run in
+**Status: revision a0 signed off at both levels.** The sign-off command
+gives SIGNOFF PASS for the slice (run 18) and for the top (run 19).
+Revision b0 is not started, so the design as a whole (both revisions and
+their XOR) is not done. **RTL freeze: commit 70c9e53**, with one change
+since, named with its reason in its commit (7b9fdd8: the reset
+synchronizer's test bypass from kit cells, for sign-off's crossing check).
+The figures below come from the flow, constraints and RTL at commit 0f3c669:
+slice sign-off run 4 (run 18) and top sign-off run 2 (run 19), each a whole
+run of the sign-off command. Each figure names its run in
 [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +17.2 ps, hold +6.4 ps (sign-off); top, functional mode: setup +144.9 ps, hold +10.5 ps; shift mode misses (below) | runs 16, 17 |
-| flat timing across both levels (own script) | met | between registers: setup +27.3 ps (func, SS), +785.9 ps (shift, SS); hold +9.9 ps (FF, both modes) | `make flat-timing`, run 17 |
+| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup 0.0 ps at the scan lockup latches, where the latch borrows, and +32.1 ps at the flops, hold +9.1 ps (sign-off, every mode and corner) | runs 18, 19 |
+| flat timing across both levels (own script) | met | between registers: setup +44.3 ps (func, SS), +771.2 ps (shift, SS); hold +6.5 ps (FF, both modes); across the slice boundary +95.7 ps (top to slice), +119.0 ps (slice to top) | `make flat-timing`, run 19 |
 | throughput, workload at CTX_LIMIT 16 | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95) | top bench `workload` |
-| slice utilization (cells, taps, SRAMs over the core) | 53% | 53.2% routed (106.704 x 192.24 um, aspect 1.80) | run 16, `make check-slice` |
-| top outline | rectangle, long edge south | 952.992 x 250.56 um | run 17 |
+| slice utilization (cells, taps, SRAMs over the core) | 53% | 53.1% routed (106.704 x 192.24 um, aspect 1.80) | run 18, `make check-slice` |
+| top outline | rectangle, long edge south | 952.992 x 250.56 um | run 19 |
 | channels between slices | at most 12 um | 10.368 um | `make check-top` |
 | south pin order | frozen order of the integration notes | 894 pins in order | `make pin-order` |
-| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | `make check`, runs 16, 17 |
-| SLVT share | at most 32% of cells | slice 5.6%, top 14.9% (routed) | `make vt-share` |
-| spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.6%, 21.7 um | `make check` |
-| static IR drop | 1.0% slice, 1.9% top | slice 0.18% VDD, 0.17% VSS; top 2.20% VDD, 2.31% VSS (misses) | runs 16, 17 |
-| clock skew at port registers | within 5% of the period of the mean | slice 22.2 ps at SS (sign-off, clock pin slew 54.2 ps at TT); top port flops within 15 ps at SS | run 16, `make clock-report` |
-| b0 request-to-grant slack | at least 150 ps | +213.4 ps routed, all 17 hook flops kept | `make hook-top` |
-| cells per slice | 28,000 planned | 33,875 at synthesis (NUM_CTX 16, the lowest allowed) | run 16 |
-| cells at the top | 17,000 planned | 29,492 at synthesis | run 17 |
-| bench, coverage | 90% lines and branches | both benches pass; slice 99.3% lines, 98.6% branches; top 99.2%, 98.5% | sign-off |
+| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | `make check`, runs 18, 19 |
+| SLVT share | at most 32% of cells | slice 6.3%, top 15.0% (routed) | `make vt-share` |
+| spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.7%, 21.0 um | `make check` |
+| static IR drop | 1.0% slice, 1.9% top | slice 0.18%; top 0.94% VDD, 1.29% VSS | runs 18, 19 |
+| clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 15.6 ps at SS (sign-off clocks check; clock pin slew at TT 55.9 ps and 28.5 ps) | runs 18, 19, `make clock-report` |
+| b0 request-to-grant slack | at least 150 ps | +178.6 ps routed, all 17 hook flops kept | `make hook-top` |
+| cells per slice | 28,000 planned | 33,875 at synthesis (NUM_CTX 16, the lowest allowed) | run 18 |
+| cells at the top | 17,000 planned | 29,429 at synthesis | run 19 |
+| bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.5%, 99.1% | sign-off |
 | mutants | 85% of 30, 70% of 20 control | both levels pass | sign-off |
 | scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists | `make scan-flush` |
-| no control output unknown after reset | four-state simulation | both levels, RTL, placed and routed netlists | `make xcheck` |
-| DRC, LVS | no class of error beyond a stock block's | slice passes; top LVS passes, DRC not finished (below) | runs 16, 17 |
+| no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists | `make xcheck` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass; the command's DRC sample was 44 of 220 windows (slice) and 500 of 2,496 (top) | runs 18, 19 |
 
-The top's first sign-off run (run 17, flow da99ca6) passed structure,
-design, bench, coverage, mutants, equivalence, the RTL check, placement,
-grid, LVS, power, parasitics and corners, and setup and hold in the
-functional mode at every corner (setup +144.9 ps at SS, hold +10.5 ps at
-FF, by the slice's timing view). It failed gate-level simulation (from a random power-up state), crossings
-(missing entries,
-and the reset bypass below), electrical (the scan enable tree at 326 ps
-against 320 ps; one scan output without a port buffer) and three shift-mode
-timing items (the core reset into the APB side, -5.2 ns, and a 7.4 ps hold
-miss at a slice's scan input), and static drop (2.20% and 2.31% against
-1.9%). Each is in `signoff/pending` with its cause and fix; the record in
-[runs/first_route.rst](runs/first_route.rst) has the report lines. Its DRC
-(over 200 windows of the GDS), the clock, constraint and routing checks and
-the levels check had not finished when these figures were written, so the
-top has no recorded figures in `runs/signoff.csv` yet.
+The top's first sign-off run (run 17) failed gate-level simulation,
+crossings, electrical, three shift-mode timing items and static drop. The
+causes (a bench that created associative-array entries from a conditional
+expression, the reset bypass folded into an OA222, the scan enable held
+out of slew repair, no hold window on the scan inputs, and M6 straps too
+sparse over the slices for the drop analysis's model of a slice's current)
+and their fixes are in [runs/second_route.rst](runs/second_route.rst).
 
 ## What is open
 
-- The top is not signed off: each failing check has a row in
-  `signoff/pending` with its figure and cause. The fixes for the top's
-  scan-enable slew, spare placement and the shift mode's reset bound are
-  in the flow and constraints; they change both levels' layouts, so the
-  slice needs a new sign-off run before the top's next one.
-- Gate-level simulation of the top fails from a random power-up state,
-  and so does the top's RTL bench under Verilator with random initial values
-  (`+verilator+rand+reset+2`, test `registers`: 176 bitmap lines read as 0);
-  from a zero state both pass. Some register or bench variable that the
-  power-up reset does not set is at fault; it is not found yet.
-- The top's static drop is 2.20% (VDD) and 2.31% (VSS) against its 1.9%
-  share, worst over the middle slices: the M6 and M7 straps over the slices
-  need widening.
-- The core reset's test bypass (a multiplexer in `mte_rst_sync`) is
-  synthesised into a form in which sign-off's crossing search sees the raw
-  reset reach 1,329 registers with `test_mode` at 0. It needs the bypass
-  kept as a multiplexer; this is an RTL change after the freeze, with that
-  report as its reason.
-- The top's clock latency at SS is about 650 ps, above the 500 ps that the
-  plan aims at (see [runs/first_route.rst](runs/first_route.rst)).
+- The top's clock latency at SS is 656 ps, above the 500 ps that the plan
+  aims at; it is not charged to the port budgets, and the clocks check
+  passes.
 - The slices are 21% over their planned cell count with NUM_CTX at its
-  lowest legal value (16), and the top 73% over its plan.
-- Revision b0, the A0/B0 XOR and the hand-off of both revisions.
+  lowest legal value (16), and the top is over its plan as well.
+- DRC is judged on the sign-off command's sample of windows (44 of 220 in
+  the slice, 500 of 2,496 at the top); the other windows were not run.
+- Revision b0 (DR-8's gate count and bench run), the A0/B0 XOR and the
+  hand-off of both revisions.
 
 ## Building and testing
 
@@ -124,6 +104,6 @@ Python 3 and the ASAP7 platform in `$FLOW_HOME`. Build results go to
 | `constraints/` | SDC per level and mode |
 | `flow/`, `scripts/` | layout stages from floorplan to GDS, target checks, clock report, flat timing, pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/`, `designs/` | sign-off configurations, locked limits, pending items |
+| `signoff/`, `designs/` | sign-off configurations and locked limits |
 | `doc/` | [plan](doc/plan.rst) (specification, floorplan, clocking, layout stages), [interface](doc/interface.rst) (ports and registers), [integration notes](doc/integration.rst), [design review](doc/design_review.rst) |
 | `runs/` | table and records of the runs, sign-off figures (`signoff.csv`) |
