@@ -5,8 +5,8 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 
 .DELETE_ON_ERROR:
-.PHONY: all lint synth-slice place-slice views-slice synth-top place-top early eqcheck \
-        eqcheck-slice eqcheck-top check check-slice check-top clean FORCE
+.PHONY: all lint synth-slice place-slice views-slice synth-top place-top early equivalence \
+        equivalence-slice equivalence-top check check-slice check-top clean FORCE
 
 all: place-top
 
@@ -172,9 +172,8 @@ $(FINAL_VIEWS) &: $(BUILD)/slice/final/views.sum
 
 # TARGETS
 lint:
-	verilator --lint-only -Wall --top-module mte_slice $(SLICE_RTL) $(MODELS)
-	verilator --lint-only -Wall --top-module mte_top $(COMMON_RTL) \
-	  $(filter-out $(COMMON_RTL),$(SLICE_RTL)) $(filter-out $(COMMON_RTL),$(TOP_RTL)) $(MODELS)
+	$(call lint_rtl,mte_slice,$(SLICE_RTL) $(MODELS))
+	$(call lint_rtl,mte_top,$(COMMON_RTL) $(filter-out $(COMMON_RTL),$(SLICE_RTL)) $(filter-out $(COMMON_RTL),$(TOP_RTL)) $(MODELS))
 
 synth-slice: $(BUILD)/slice/synth.v
 place-slice: $(BUILD)/slice/3_4_placed.odb
@@ -204,17 +203,17 @@ early: place-slice place-top
 	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def
 	signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def -D views=early
 
-eqcheck: eqcheck-slice eqcheck-top
+equivalence: equivalence-slice equivalence-top
 
 # The memory channels read their class tables at an index that can pass the
 # end (five classes under a three-bit index), where the RTL gives x: at the
 # slice such an x may take any value. The top's x are case defaults that no
 # select reaches, and its netlist has to agree whatever they hold.
-eqcheck-slice: $(BUILD)/slice/3_4_placed.odb
-	$(call equivalence,mte_slice,$(BUILD)/slice/eqcheck,$(BUILD)/slice/3_4_placed.v,$(BUILD)/slice/stages,$(SRAM_LIBS),$(SLICE_RTL),dont_care)
+equivalence-slice: $(BUILD)/slice/3_4_placed.odb
+	$(call equivalence,mte_slice,$(BUILD)/slice/equivalence,$(BUILD)/slice/3_4_placed.v,$(BUILD)/slice/stages,$(SRAM_LIBS),$(SLICE_RTL),dont_care)
 
-eqcheck-top: $(BUILD)/top/3_4_placed.odb
-	$(call equivalence,mte_top,$(BUILD)/top/eqcheck,$(BUILD)/top/3_4_placed.v,$(BUILD)/top/stages,$(BUILD)/slice/early/mte_slice_ss.lib,$(TOP_RTL),free)
+equivalence-top: $(BUILD)/top/3_4_placed.odb
+	$(call equivalence,mte_top,$(BUILD)/top/equivalence,$(BUILD)/top/3_4_placed.v,$(BUILD)/top/stages,$(BUILD)/slice/early/mte_slice_ss.lib,$(TOP_RTL),free)
 
 clean:
 	rm -rf $(BUILD)/slice $(BUILD)/top
@@ -232,7 +231,7 @@ ci: lint
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
 	signoff run signoff/mte_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
-	$(MAKE) place-slice check-slice eqcheck-slice place-top check-top eqcheck-top hook-top vt-share pin-order
+	$(MAKE) place-slice check-slice equivalence-slice place-top check-top equivalence-top hook-top vt-share pin-order
 	$(MAKE) xcheck
 	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
@@ -250,17 +249,17 @@ hook-top: $(BUILD)/top/$(LAYOUT_STAGE).odb
 
 .PHONY: hook-top
 
-# Layout pictures of the routed levels for the documents (OpenROAD's viewer,
-# without a display)
+# Layout pictures of the routed levels for the documents (the layout tool's
+# viewer, without a display)
 SRAM_LEF_LIST := $(SRAM_LEFS)
 pictures: $(BUILD)/slice/5_3_final.odb $(BUILD)/top/5_3_final.odb
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SRAM_LEF_LIST)" PICTURE_DEF=$(BUILD)/slice/5_3_final.def \
 	  PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/images/mte_slice_routed.png PICTURE_HIDE="M1 V1 M5 V4" \
-	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/slice/picture.log 2>&1
+	  $(call draw,$(BUILD)/slice/picture.log)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BUILD)/slice/final/mte_slice.lef" PICTURE_DEF=$(BUILD)/top/5_3_final.def \
 	  PICTURE_RESOLUTION=1.0 PICTURE_PNG=doc/images/mte_top_routed.png PICTURE_HIDE="M1 V1 M5 V5 M6 V6 M7" \
-	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/top/picture.log 2>&1
+	  $(call draw,$(BUILD)/top/picture.log)
 
 .PHONY: pictures
 

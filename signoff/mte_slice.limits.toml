@@ -29,3 +29,9 @@ top_supply_layer = "M5"
 [power]
 # Each SRAM counts as 2 mW, the 256x128 one as 4 mW.
 macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.0, fakeram7_128x64 = 2.0, fakeram7_256x32 = 2.0 }
+
+# Outline, frozen with the RTL: 106.704 um by 192.24 um, which holds the slice's cells,
+# taps and SRAMs at the specification's 53% of its core.
+[[goal]]
+figure = "die_area_um2"
+max = 20513.0

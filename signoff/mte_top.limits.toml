@@ -72,3 +72,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_cycles_per_object"
 max = 4.0
+
+# Outline, frozen with the RTL: 952.992 um by 250.56 um, eight slices in one row with
+# their channels, over the south logic strip.
+[[goal]]
+figure = "die_area_um2"
+max = 238782.0

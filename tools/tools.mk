@@ -14,3 +14,10 @@ equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
 # $(call simulate,TOP,THREADS,LOG,OPTIONS_AND_FILES)
 simulate = poppy sim $(4) --top $(1) --threads $(2) > $(3) 2>&1; status=$$?; \
   grep -E "^(XCHECK|unknown:|note:|ERROR)|error:" $(3); exit $$status
+
+# Lint of one level's RTL: $(call lint_rtl,TOP,FILES)
+lint_rtl = verilator --lint-only -Wall --top-module $(1) $(2)
+
+# Layout picture from flow/picture.tcl (its PICTURE_* settings in the
+# environment), by the layout tool's viewer: $(call draw,LOG)
+draw = openroad -no_init -exit flow/picture.tcl > $(1) 2>&1

@@ -87,7 +87,7 @@ handoff` collects the hand-off views (GDS, LEF, Liberty per corner,
 netlists, SPEF, SDC) under `build/handoff`. Other targets: `make route-slice
 route-top gds-slice gds-top views-slice`, `make check` (`LAYOUT_STAGE=5_3_final`
 for the routed layouts), `make clock-report`, `make flat-timing`, `make
-pictures`, `make early`, `make eqcheck`, `make scan-flush`, `make xcheck`.
+pictures`, `make early`, `make equivalence`, `make scan-flush`, `make xcheck`.
 
 The project needs the `signoff` command (its sign-off: only SIGNOFF PASS is
 signed off), the synthesis, layout, simulation and equivalence tools named in
