@@ -325,10 +325,12 @@ scan-flush: $(BUILD)/slice/$(LAYOUT_STAGE).odb $(BUILD)/top/$(LAYOUT_STAGE).odb
 # Both levels from a clean checkout to GDS, the sign-off command on the slice
 # and then on the top, and the project's own checks on the routed layouts.
 # Every step runs; the target fails if any of them failed.
+# Every run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
+SIGNOFF_FLAGS ?= --record
 signoff: gds-slice views-slice gds-top
 	status=0; \
-	signoff run signoff/mte_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/mte_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/mte_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k final-checks || status=1; \
 	exit $$status
 
@@ -379,14 +381,20 @@ flat-timing:
 
 # CLOCK TREES
 # Skew, insertion delay and the port flops' spread of each level's routed
-# layout at SS and FF, on its extracted parasitics
+# layout at SS, TT and FF, on its extracted parasitics (the figures of the
+# integration notes)
 clock-report: $(BUILD)/slice/5_3_final.odb $(BUILD)/top/5_3_final.odb
-	FLOW_DESIGN=mte_slice FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$(BUILD)/slice/5_3_final.odb \
+	FLOW_DESIGN=mte_slice FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$(BUILD)/slice/5_3_final.odb FLOW_CORNERS="ss tt ff" \
 	  FLOW_SPEF=$(BUILD)/slice/5_3_final.spef FLOW_REPORT=$(BUILD)/slice/clock.rpt \
 	  $(call layout,4,$(BUILD)/slice/clock.log,flow/clock_report.tcl)
-	FLOW_DESIGN=mte_top FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_SLICE_VIEWS=$(BUILD)/slice/final \
+	FLOW_DESIGN=mte_top FLOW_THREADS=4 FLOW_BUILD=$(BUILD) FLOW_SLICE_VIEWS=$(BUILD)/slice/final FLOW_CORNERS="ss tt ff" \
 	  FLOW_INPUT_DB=$(BUILD)/top/5_3_final.odb FLOW_SPEF=$(BUILD)/top/5_3_final.spef FLOW_REPORT=$(BUILD)/top/clock.rpt \
 	  $(call layout,4,$(BUILD)/top/clock.log,flow/clock_report.tcl)
 	cat $(BUILD)/slice/clock.rpt $(BUILD)/top/clock.rpt
 
 .PHONY: flat-timing clock-report
+
+# REVISION B0 AND HAND-OFF
+# Rules for the b0 sources, its metal-only change of each level, and the
+# hand-off views of both revisions
+include $(sort $(wildcard mk/*.mk))

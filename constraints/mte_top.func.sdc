@@ -11,6 +11,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 # Scan data reaches only the scan inputs of flops, which shift alone selects
 set_case_analysis 0 [get_ports {scan_in[*]}]
+# Each slice drives its scan outputs through an AND with its scan enable
+# (specification, scan chains), so they are 0 while shift is off; the
+# slice's timing view keeps their clock-to-output arcs for shift and does
+# not carry that gate. Without this the functional mode times the lockup
+# latches behind them at 1 GHz. The slice bench checks scan_out = 0 in
+# every cycle, also on the routed slice netlist (sign-off's gate-level
+# runs), and the scan flush check finds the scan_en gate at the end of
+# every slice chain.
+set_case_analysis 0 [get_pins {u_slice*/scan_out[*]}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

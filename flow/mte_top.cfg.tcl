@@ -30,7 +30,7 @@ if {[info exists ::env(FLOW_SLICE_VIEWS)]} {
     set slice_views $::env(FLOW_SLICE_VIEWS)
 }
 set macro_lefs [list $slice_views/mte_slice.lef]
-set macro_libs [dict create ss $slice_views/mte_slice_ss.lib ff $slice_views/mte_slice_ff.lib]
+set macro_libs [dict create ss $slice_views/mte_slice_ss.lib tt $slice_views/mte_slice_tt.lib ff $slice_views/mte_slice_ff.lib]
 
 # PINS
 # South edge, west to east, each bus from bit 0; frozen from revision a0.
