@@ -223,22 +223,79 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Function at both levels (bench, coverage, mutants), both levels' flow
 # through placement with the target checks, equivalence and the respin hook,
-# and the early sign-off of both levels on their placed layouts. Each
-# sign-off run writes to a folder of its own.
+# the reset X check, and the early sign-off of both levels on their placed
+# layouts. Each sign-off run writes to a folder of its own.
 SIGNOFF_JOBS ?= 8
-ci: lint
-	signoff run signoff/mte_slice.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_function
-	signoff run signoff/mte_top.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_function
-	$(MAKE) place-slice check-slice equivalence-slice place-top check-top equivalence-top hook-top vt-share pin-order
-	$(MAKE) xcheck
-	signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def \
-	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_slice_early
-	signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def -D views=early \
-	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
-.PHONY: ci
+# The parts run side by side on the CI machine's 15 cores. The top's
+# function checks take longest (their mutants), so they get 10 cores. The
+# other parts queue on the remaining 5: the flow (which the reset X check
+# and the early sign-offs need), the two early sign-offs together, then the
+# slice's function checks. The queue goes on past a failed part, and the
+# target fails if any part failed.
+CI_LOG := $(BUILD)/ci
+CI_CHECKS := lock,design,bench,coverage,mutants
+CI_TOP_JOBS := 10
+CI_QUEUE_JOBS := 5
+CI_FLOW_THREADS := 4
+CI_EARLY_SLICE_JOBS := 2
+CI_EARLY_TOP_JOBS := 3
+
+# One part: its output goes to $(CI_LOG)/NAME.log, its outcome and wall time
+# to the summary, and the end of its log is printed when it fails:
+# $(call ci_part,NAME,COMMAND)
+ci_part = mkdir -p $(CI_LOG); start=$$(date +%s); echo "ci: $(1) started at $$(date +%T)"; \
+  $(2) > $(CI_LOG)/$(1).log 2>&1; status=$$?; \
+  outcome="$$([ $$status -eq 0 ] && echo passed || echo "FAILED (exit $$status)")"; \
+  line="$$(printf '%-16s %-18s %5d s' $(1) "$$outcome" $$(( $$(date +%s) - start )))"; \
+  echo "$$line" >> $(CI_LOG)/summary.txt; echo "ci: $$line"; \
+  if [ $$status -ne 0 ]; then echo "ci: end of $(CI_LOG)/$(1).log"; tail -n 200 $(CI_LOG)/$(1).log; fi; \
+  exit $$status
+
+ci: lint
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 2 ci-function-top ci-queue; status=$$?; \
+	echo "ci: parts"; sort $(CI_LOG)/summary.txt; \
+	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+ci-queue:
+	@status=0; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	$(MAKE) --no-print-directory ci-xcheck || status=1; \
+	$(MAKE) --no-print-directory ci-early-slice & slice=$$!; \
+	$(MAKE) --no-print-directory ci-early-top & top=$$!; \
+	wait $$slice || status=1; \
+	wait $$top || status=1; \
+	$(MAKE) --no-print-directory ci-function-slice || status=1; \
+	exit $$status
+
+ci-function-top:
+	@$(call ci_part,function-top,signoff run signoff/mte_top.toml --only $(CI_CHECKS) \
+	  -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci_top_function)
+
+ci-function-slice:
+	@$(call ci_part,function-slice,signoff run signoff/mte_slice.toml --only $(CI_CHECKS) \
+	  -j $(CI_QUEUE_JOBS) --out $(BUILD)/signoff/ci_slice_function)
+
+# The top's placement takes 8 threads outside CI
+ci-flow:
+	@$(call ci_part,flow,$(MAKE) --no-print-directory slice_PLACE_THREADS=$(CI_FLOW_THREADS) top_PLACE_THREADS=$(CI_FLOW_THREADS) \
+	  place-slice check-slice equivalence-slice place-top check-top equivalence-top hook-top vt-share pin-order)
+
+ci-xcheck:
+	@$(call ci_part,xcheck,$(MAKE) --no-print-directory xcheck)
+
+ci-early-slice:
+	@$(call ci_part,early-slice,signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def \
+	  -j $(CI_EARLY_SLICE_JOBS) --out $(BUILD)/signoff/ci_slice_early)
+
+ci-early-top:
+	@$(call ci_part,early-top,signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def -D views=early \
+	  -j $(CI_EARLY_TOP_JOBS) --out $(BUILD)/signoff/ci_top_early)
+
+.PHONY: ci ci-queue ci-function-top ci-function-slice ci-flow ci-xcheck ci-early-slice ci-early-top
 
 # Respin hook of the top: the kept flops and their setup slack
 hook-top: $(BUILD)/top/$(LAYOUT_STAGE).odb
