@@ -174,8 +174,9 @@ offset  name            type  fields
                               [3] IRQ_EN
 0x004   STATUS          RO,   [0] BUSY; [1] DONE (W1C); [2] ERROR (W1C);
                         W1C   [3] SPILL_ACTIVE (some slice is spilling its stack
-                              to memory); [4] SPILL_SEEN (some slice has spilled
-                              to memory in this run; reads 0 in revision a0);
+                              to memory); [4] SPILL_SEEN (revision b0: some slice
+                              has spilled to memory since START; reads 0 in
+                              revision a0);
                               [8] read error response; [9] write error
                               response; [10] spill area overflow
 0x010   HEAP_BASE_LO    RW    bits 31:13 (12:0 read 0)
@@ -201,6 +202,13 @@ offset  name            type  fields
 The configuration registers are 0x010 to 0x04C. START clears DONE, ERROR,
 the error causes, MARKED, CYCLES and DROPPED. IRQ follows DONE and ERROR,
 so writing 1 to them clears it.
+
+SPILL_ACTIVE is the OR of the slices' ``sts_spilling`` after three register
+stages. In revision b0, SPILL_SEEN is set in the cycle that SPILL_ACTIVE is
+first set in a run and stays set after the spill has ended, through DONE, an
+ABORT or an error stop, until the next START clears it. A STATUS read that
+follows the START write reads it 0 until a slice spills again. Writes to it
+have no effect, and a core reset clears it. Revision a0 reads it as 0.
 
 Errors and refusals
 ~~~~~~~~~~~~~~~~~~~
@@ -267,8 +275,12 @@ barrier references before START              held (``bar_ready`` = 0) until
                                              START has invalidated the caches
 barrier and root references at once          lanes interleave them; order is
                                              free
-header read and stack spill at the arbiter   independent request classes;
-                                             order is free
+header read while a slice spills its stack   revision a0: independent
+                                             request classes, order is free.
+                                             Revision b0: no header read is
+                                             granted while any slice spills;
+                                             one granted before completes
+                                             (see "Revisions")
 ===========================================  ================================
 
 Resets
@@ -333,7 +345,8 @@ sts_drained     out   1      a drain since the last start has finished: no
                              dirty line, no outstanding write
 sts_spilling    out   1      from a memory spill's request to its last write
                              response, or to ``ctl_abort``
-sts_spill_seen  out   1      revision a0: tied low
+sts_spill_seen  out   1      revision a0: tied low; revision b0: set by
+                             ``sts_spilling``, cleared by ``ctl_start``
 sts_error       out   1      sticky until start: spill area overflow or an
                              error response to one of this slice's requests
 sts_marked      out   1      pulse per object marked by this slice's bank
@@ -349,6 +362,12 @@ at least four cycles; at the top an APB access and START are always further
 apart than that. ``sts_spilling`` falls with ``ctl_abort`` even while spill
 writes are still outstanding, since an aborted run issues no header read that
 it could hold back.
+
+In revision b0, ``sts_spill_seen`` is 1 from the cycle after ``sts_spilling``
+is first 1 until the second cycle after the next ``ctl_start``, and 0 from
+then on until ``sts_spilling`` is 1 again. It is 0 in reset. A slice that
+spills in a run therefore shows the flag from its first spill to the next
+start, whatever happens in between (the drain, an abort or an error).
 
 Memory requests
 
@@ -383,8 +402,11 @@ replace it by another (of any class) from one cycle to the next. The grant
 names the tag that was issued, so both sides agree on which request went out.
 The top grants a slice's read at most once in four cycles and its write at
 most once in four cycles, and the slice no longer presents a granted tag from
-the second cycle after the grant appears at its port. Read data are never
-refused: a slice issues a read only with room reserved for all its beats.
+the second cycle after the grant appears at its port. In revision b0 the top
+grants no read with ``mrd_hdr`` = 1 while any slice spills to memory, so a
+header read can wait for the length of a spill while the slice's other reads
+are granted. Read data are never refused: a slice issues a read only with
+room reserved for all its beats.
 
 References
 
@@ -416,3 +438,43 @@ Ordering
 - A stack fill from memory waits for the write responses of the spill it
   reads back.
 - DONE follows the last write response of the drain.
+
+Revisions
+---------
+
+Revision b0 is a metal-only respin of a0. It differs from a0 in two places
+that can be seen at the ports, and nowhere else:
+
+==========================  ========================  ==============================
+item                        revision a0               revision b0
+==========================  ========================  ==============================
+STATUS.SPILL_SEEN           reads 0                   set with the run's first
+                                                      SPILL_ACTIVE, kept until START
+slice ``sts_spill_seen``    0                         set by ``sts_spilling``,
+                                                      cleared by ``ctl_start``
+header reads on AR          granted in round robin    none granted while any slice
+                            with every other read     spills to memory
+==========================  ========================  ==============================
+
+Header reads while a slice spills. The arbiter registers each slice's
+``mrd_valid`` and ``mrd_hdr`` beside it, and the OR of the eight
+``sts_spilling`` (``spill_any``) after two register stages. In revision b0 a
+slice's read request enters the round robin only when it is not a header
+read or ``spill_any`` is 0. STATUS.SPILL_ACTIVE is that register one cycle
+later, so header reads of every slice are held from one cycle before
+SPILL_ACTIVE is set until one cycle before it clears. Field, type, stack
+fill and bitmap fill reads, root reads and every write go on. A slice's
+memory interface presents its next waiting class after eight cycles without
+a grant, so a held header read never holds back the slice's stack fills or
+field reads, and a spill, which ends with its own write responses, never
+waits on a header read.
+
+A header read that was granted before ``spill_any`` was set is issued and
+completes normally: its beat is returned, steered and used as in a0. With AR
+not back-pressured, no header read is therefore issued on AR while a spill
+write is outstanding (from its AW handshake to its B handshake). Once the
+spill's last write response has reached the slice and ``spill_any`` has
+fallen, header reads are granted again in round robin.
+
+The marks, MARKED, DROPPED and the bitmap in memory are the same in both
+revisions; only the order of the reads and CYCLES can differ.

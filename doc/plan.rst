@@ -316,8 +316,9 @@ with tag 0, so their beats return in order. The respin hook is the flops
 ``u_arb.u_hook.read_request_q[7:0]`` (each slice's registered read valid),
 ``u_arb.u_hook.hdr_request_q[7:0]`` (its ``mrd_hdr``) and
 ``u_arb.u_hook.spill_any_q``. In b0 a NAND2 and an AND2 per slice go between
-``read_request_q`` and the arbiter's request input. ``hdr_request_q`` has no
-load in a0 and is kept by name through synthesis and layout.
+``read_request_q`` and the arbiter's request input (see "Revision b0").
+``hdr_request_q`` has no load in a0 and is kept by name through synthesis and
+layout.
 
 Root fetch. Bursts of at most eight beats stop at 256-byte boundaries, so
 none crosses 4 KB; a read is issued only when the buffered beats, the
@@ -342,6 +343,77 @@ cycles for the synchronizers.
 
 Wide data registers (queue entries, request payloads, the root buffer and
 the read broadcast) have no reset; their valid bits do.
+
+Revision b0
+-----------
+
+Revision b0 adds two changes to a0, both seen at the ports (interface
+specification, Revisions): header reads wait at the arbiter while any slice
+spills its stack to memory, and STATUS.SPILL_SEEN is set by the first memory
+spill of a run and cleared by START. b0 is made from a0's routed layouts with
+the spare cells that a0 already holds and with tie connections cut. No cell
+is added, moved or resized, the clock tree is unchanged, and an XOR of the
+two revisions' GDS differs only in V1 and above. Each change uses at most 30
+spare gates.
+
+=====  ====================  ============================  =====================
+level  unit                  b0 RTL                        spare cells
+=====  ====================  ============================  =====================
+top    ``mte_arb_hook``      ``read_request =              NAND2 and AND2 per
+                             read_request_q &              slice: 16
+                             ~(hdr_request_q &
+                             {8{spill_any_q}})``
+slice  ``mte_slice_regs``    ``spill_seen_q <= !start &&   SDFH, two NOR2 and a
+                             (spill_seen_q ||              NAND2: 4
+                             sts_spilling)``, reset to 0;
+                             ``sts_spill_seen =
+                             spill_seen_q``
+=====  ====================  ============================  =====================
+
+Header-read mask. For slice *s* a NAND2 takes ``hdr_request_q[s]`` and
+``spill_any_q``, and an AND2 takes its output and ``read_request_q[s]``. The
+AND2 drives the arbiter's request input in place of ``read_request_q[s]``.
+The 16 gates come from the two clusters of four sets beside the arbiter
+(``arbiter_west`` and ``arbiter_east``), and the request-to-grant path gains
+the two gates and their wires within the 150 ps that a0 keeps for them. A
+slice whose header read is masked replaces it by its next waiting class
+after eight cycles without a grant (``mte_mif``), and root reads are not
+masked.
+
+Spill-seen flag. ``start`` is the registered ``ctl_start`` that
+``mte_slice_regs`` delivers to every unit, ``sts_spilling`` its registered
+status output and ``rst_n`` the slice's registered reset. The flag takes a
+spare SDFH of the slice, which a0 already clocks and chains with D tied low,
+and three spare gates: NOR2 (flag, ``sts_spilling``), NOR2 (that, ``start``)
+and NAND2 (``rst_n``, that) into D. The SDFH has only QN, so it holds the
+flag's complement and its QN is the flag. The TIELO that drives
+``sts_spill_seen`` in a0 is cut above M1 and the port is driven from the
+flop. The flop stays in its scan chain. At the top the flag reaches STATUS
+through the path that a0 already has (two register stages and the OR of the
+eight slices).
+
+The b0 RTL is a0's with these two changes, kept as a patch with the
+benches' patch beside it. The build applies both to a copy of the sources,
+so that a0's sources and databases stay as they are. The b0 synthesis of
+that copy, by the same script as a0's, is the reference against which the
+changed netlists are proved. Each level signs off with a configuration of
+its own, which has a0's limits and a frozen table against a0's routed
+layout: ports, placement, cells and their places, the clock tree, pins, pin
+order and outline, M1 and the contacts below it, with no cell added,
+removed, resized or moved.
+
+The benches of b0 check both changes. At the top, the run ``spill`` marks a
+heap in which every read below the hubs is a header read. It requires that
+none of them is issued while a spill write is outstanding on AXI, that they
+go on after the spill, that DONE is reached with the bitmap exact, and that
+SPILL_SEEN is read 1 with every SPILL_ACTIVE, kept after DONE and cleared by
+the next START. Every run of b0's top bench compares SPILL_SEEN after the
+run with the spill writes it saw. The slice
+bench checks ``sts_spill_seen`` in every cycle against ``sts_spilling`` and
+``ctl_start``. The reference model knows only which slices mark enough
+objects to reach the stack's memory spill mark, so it predicts SPILL_SEEN
+as 0 for a run where none does and leaves the other runs to the bench's
+own observation of the spill writes.
 
 Wrappers
 --------
@@ -459,10 +531,10 @@ NAND2, NOR2, INV, AND2, OR2, AOI22, AO22 and SDFH, plus a TIELO; ASAP7 has no
 MUX2 cell, so an AO22 with the cluster's inverter stands in for one. The SDFH
 spares are clocked and chained with D tied low. Two extra clusters of four
 sets sit beside the arbiter at the top. Every constant output has a tie cell
-of its own, so ``sts_spill_seen`` is a TIELO that b0 can cut above M1. The
-spares are fixed in place once legally placed, so that neither the
-placement's improvement nor repair draws a spare flop towards its chain
-neighbours.
+of its own, so ``sts_spill_seen`` is a TIELO that b0 can cut above M1 (see
+"Revision b0"). The spares are fixed in place once legally placed, so that
+neither the placement's improvement nor repair draws a spare flop towards its
+chain neighbours.
 
 Clocking
 --------

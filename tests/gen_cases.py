@@ -22,6 +22,12 @@ CFG_FIELDS = (
     "progress_low", "progress_high",
 )
 
+# Words that only the cases of revision b0's runs add after those: the model's
+# mask of slices that may spill to memory (bit 8 set when it is given), and a
+# window of the heap in which every read is a header read
+CFG_REVISION_FIELDS = ("spill_model", "header_low", "header_high")
+SPILL_MODEL_GIVEN = 0x100
+
 
 class Heap:
     def __init__(self, heap_base, heap_size, type_base):
@@ -80,6 +86,7 @@ class Case:
         self.roots = []
         self.barrier = []
         self.pre_start = 0
+        self.header_window = None
 
     def add_beat(self, lanes, delay=0):
         lanes = list(lanes) + [0] * (4 - len(lanes))
@@ -106,9 +113,15 @@ class Case:
             barrier_beats=len(self.barrier), pre_start_beats=self.pre_start,
             bitmap_lines=(reg["heap_limit"] - reg["heap_base"]) // KB,
         )
+        fields = CFG_FIELDS
+        if self.header_window:
+            check_header_window(mem, marked, reg["type_base"], *self.header_window)
+            values.update(spill_model=SPILL_MODEL_GIVEN | mte_model.may_spill(marked),
+                          header_low=self.header_window[0], header_high=self.header_window[1])
+            fields = CFG_FIELDS + CFG_REVISION_FIELDS
         stem = os.path.join(CASE_DIR, self.name)
         with open(stem + ".cfg", "w") as out:
-            for field in CFG_FIELDS:
+            for field in fields:
                 out.write("%016x\n" % values[field])
         with open(stem + ".img", "w") as out:
             for address in sorted(mem):
@@ -137,6 +150,19 @@ def tests_per_line(mem, words, marked, heap_base, heap_limit, type_base, bitmap_
     base = heap_base & mte_model.HEAP_ALIGN_MASK
     line_base = bitmap_base & ~0xF
     return collections.Counter(line_base + 16 * (((ref & mte_model.ADDRESS_MASK) - base) >> 10) for ref in refs)
+
+
+def check_header_window(mem, marked, type_base, low, high):
+    """Every read in the window is a header read: each marked object in it has
+    its reference words in its header beat, and no other object's reference
+    words reach into it."""
+    for address in marked:
+        count = mte_model.reference_count(mem, address, type_base)
+        if low <= address < high:
+            assert count <= (address >> 3) & 3, hex(address)
+        elif count > (address >> 3) & 3:
+            first_beat = (address - 8 * count) & ~31
+            assert first_beat >= high or (address & ~31) <= low, hex(address)
 
 
 def single_fill_lines(lines, bitmap_base, tests):
@@ -388,11 +414,14 @@ def typebase():
 # evictions run while the stacks are deep. One packed target in three holds a
 # reference to a leaf of another slice, which only that target leads to: an
 # entry that the stack loses or corrupts leaves a leaf unmarked.
+# spill_hold is the same heap for revision b0's header-read hold. Every object
+# below the hubs has its references in its header beat, so each read of that
+# part of the heap is a header read.
 SPILL_SLICES = (0, 3)
 LEAF_SLICES = (1, 2, 4, 5, 6, 7)
 
 
-def spill(name, dense, sparse, spill_size):
+def spill(name, dense, sparse, spill_size, header_window=False):
     rng = random.Random(300 + dense + sparse)
     heap = Heap(0x0000_6000_0000, 4 * MB, 0x0000_3000_0000)
     heap.set_type(0, 0, 0)
@@ -430,6 +459,8 @@ def spill(name, dense, sparse, spill_size):
     case = Case(name, heap, bitmap_base=0x0000_2000_0000, root_base=0x0000_4000_0000,
                 spill_base=0x0000_5000_0000, spill_size=spill_size)
     case.roots = hubs
+    if header_window:
+        case.header_window = (heap.base, heap.base + 8 * hub_group * KB)
     case.write()
 
 
@@ -708,6 +739,7 @@ def main():
     typebase()
     spill("spill_memory", 360, 60, 0x10000)
     spill("spill_overflow", 360, 60, 0x40)
+    spill("spill_hold", 360, 60, 0x10000, header_window=True)
     bank()
     fairness()
     cache()

@@ -1,0 +1,130 @@
+include = "signoff/mte_top.limits.toml"
+design = "designs/mte_top_b0.json"
+# The top holds eight slices' layouts: its extraction, timing and decks run
+# several times as long as the slice's
+patience = 3
+
+[files]
+synth = "build/b0/top/synth.v"
+def = "build/b0/top/5_3_final.def"
+gds = "build/b0/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mte_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mte_top.shift.sdc"]
+
+# The hardened slice of revision b0, from its layout after the metal-only
+# change
+[[macro]]
+name = "mte_slice"
+lef = "build/b0/slice/final/mte_slice.lef"
+gds = "build/b0/slice/final/mte_slice.gds"
+lib = { slow = "build/b0/slice/final/mte_slice_ss.lib", typical = "build/b0/slice/final/mte_slice_tt.lib", fast = "build/b0/slice/final/mte_slice_ff.lib" }
+
+# The slice's SRAMs, with the project's simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Lockup latches where a chain leaves a slice for the top's flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds a slice's last scan bit through the top's capture edge in shift"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops take their scan twins after the floorplan and are stitched by location after placement; test_mode opens the clock gates and bypasses the reset synchronizers only in test"
+
+# AXI fields that the engine's traffic fixes: 32-byte aligned reads of at
+# most 16 beats, single-beat 16-byte writes from the slices alone
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+         "m_axi_awid[8]", "m_axi_wlast"]
+reason = "reads are 32-byte aligned bursts of at most 16 beats, writes are single 16-byte beats, and only slices write, so the source bit of the write ID that marks the root fetch is 0 (interface specification, AXI manager)"
+
+# Inputs that the interface specification ignores
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "paddr[0]", "paddr[1]", "pprot[0]", "pprot[1]", "pprot[2]"]
+reason = "SLVERR and DECERR both set bit 1 of a response, which alone marks an error; APB addresses are word addresses and the protection bits are ignored (interface specification, APB and AXI ports)"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_request", "u_regs.apb_ack", "u_regs.irq_level"]
+reason = "the APB request into clk, and its acknowledge and the interrupt level into pclk, each through a two-flop synchronizer (mte_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.release_stage"]
+modes = ["func"]
+reason = "the APB reset clears its synchronizer at once and is released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.release_stage", "u_apb.u_core_flag.release_stage"]
+modes = ["func"]
+reason = "the core reset clears its synchronizer and the APB side's core-reset flag at once; both release through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_write", "u_apb.apb_wdata", "u_apb.apb_strb", "u_apb.apb_addr"]
+reason = "held in pclk flops from before apb_request rises until the acknowledge returns; the core takes them once the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_rdata", "u_regs.apb_error"]
+reason = "held in clk flops while apb_ack is up; the APB side takes them once the acknowledge has passed its synchronizer"
+
+# a0 lists the slices' tied sts_spill_seen as static; in b0 a register on
+# clk inside each slice drives it
+
+# METAL-ONLY CHANGE
+# b0 is a0's routed top with the header-read mask made of the spare cells
+# beside the arbiter: cells, places, pins, outline and the clock tree stay
+# as they are, and so do M1 and the contacts below it
+[frozen]
+start = "build/top/5_3_final.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V0", "M1"]
+reason = "revision b0 is a metal-only respin of a0: an XOR of the two GDS may differ only in V1 and above"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
