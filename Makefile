@@ -397,24 +397,6 @@ final-checks:
 
 .PHONY: signoff final-checks route-slice route-top gds-slice gds-top
 
-# HAND-OFF VIEWS
-# What chip integration takes for each level: GDS, abstract, timing views,
-# netlist, parasitics and constraints
-HANDOFF := $(BUILD)/handoff
-handoff: gds-slice views-slice gds-top
-	mkdir -p $(HANDOFF)/mte_slice $(HANDOFF)/mte_top
-	cp $(BUILD)/slice/6_final.gds $(HANDOFF)/mte_slice/mte_slice.gds
-	cp $(BUILD)/slice/final/mte_slice.lef $(BUILD)/slice/final/mte_slice_*.lib $(HANDOFF)/mte_slice/
-	cp $(BUILD)/slice/5_3_final.v $(HANDOFF)/mte_slice/mte_slice.v
-	cp $(BUILD)/slice/5_3_final.spef $(HANDOFF)/mte_slice/mte_slice.spef
-	cp constraints/mte_slice.func.sdc constraints/mte_slice.shift.sdc $(HANDOFF)/mte_slice/
-	cp $(BUILD)/top/6_final.gds $(HANDOFF)/mte_top/mte_top.gds
-	cp $(BUILD)/top/5_3_final.v $(HANDOFF)/mte_top/mte_top.v
-	cp $(BUILD)/top/5_3_final.spef $(HANDOFF)/mte_top/mte_top.spef
-	cp constraints/mte_top.func.sdc constraints/mte_top.shift.sdc $(HANDOFF)/mte_top/
-
-.PHONY: handoff
-
 # FLAT TIMING
 # The whole chip with the slices' own cells, from sign-off's final netlists
 # and extracted parasitics: setup at SS and hold at FF, in both modes. All
