@@ -5,9 +5,22 @@ detailed_placement
 
 # Spares keep their legal places from here on. The flops are free for the
 # clock tree, and improving the placement drew two of them at the top 60 um
-# towards their chain neighbours.
+# towards their chain neighbours. So do the respin hook's registers and
+# their anchors: improving the placement drew the header flags up to 60 um
+# from the read requests, towards the slices that feed them.
+set hook_patterns {}
+foreach {movers anchors} $hook_beside {
+    lappend hook_patterns $movers $anchors
+}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    set name [$inst getName]
+    set held [string match spare_* $name]
+    foreach pattern $hook_patterns {
+        if {[string match $pattern $name]} {
+            set held 1
+        }
+    }
+    if {$held} {
         $inst setPlacementStatus FIRM
     }
 }

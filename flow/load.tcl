@@ -47,9 +47,12 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 # buffer tree repaired for slew. Behind the tree, clocks are propagated and
 # the port budgets count from the mean arrival at the registers.
 proc read_constraints {} {
-    global level_design free_test_ports scan_chains
+    global level_design free_test_ports free_test_pins scan_chains
     read_sdc constraints/$level_design.func.sdc
     unset_case_analysis [get_ports [concat {scan_in[*]} $free_test_ports]]
+    if {[llength $free_test_pins]} {
+        unset_case_analysis [get_pins $free_test_pins]
+    }
     # The functional constraints give the scan inputs no window. Their early
     # edge, as in shift, lets repair mend hold from each port to its first
     # flop; a top's scan input missed hold by 7.4 ps at a slice's scan pin.

@@ -78,6 +78,7 @@ set clock_ndr root_only
 # functional input budget at 1 GHz; held, their trees met sign-off's slew
 # limits, so the flow frees none of them.
 set free_test_ports {}
+set free_test_pins {}
 # Slew is kept 10% under each limit: the top's scan enable tree came out 2%
 # over the limit at SS in sign-off's extraction with no margin.
 set slew_margin 10
@@ -95,6 +96,10 @@ set gds_blocks {}
 set spare_share 0.03
 set spare_reach 25.0
 set spare_extra_clusters {}
+
+# RESPIN HOOK
+# The slice's b0 change reads registers that a0 already loads.
+set hook_beside {}
 set spare_clock clk
 
 # SCAN

@@ -103,6 +103,10 @@ set clock_ndr root_only
 # their buffer trees: held, the scan enable tree reached 326 ps at SS
 # against the 320 ps limit.
 set free_test_ports {scan_en test_mode}
+# Likewise the slices' scan outputs, which the functional constraints hold
+# at 0: held, their wires to the lockup latches got no slew repair (332 ps
+# at SS) and three scan outputs of the top lost their port buffers.
+set free_test_pins {u_slice*/scan_out[*]}
 # Slew is kept 10% under each limit: the top's scan enable tree came out 2%
 # over the limit at SS in sign-off's extraction with no margin.
 set slew_margin 10
@@ -116,14 +120,25 @@ set gds_blocks [list $slice_views/mte_slice.gds]
 
 # SPARES
 # Beside the grid, two clusters of four sets on either side of the centre of
-# the arbiter's cells, for the b0 change of the header-read mask (a NAND2
-# and an AND2 for each slice). Each entry: name, cells, x offset, sets.
+# the read-request registers of the respin hook, for the b0 change of the
+# header-read mask (a NAND2 and an AND2 for each slice). Each entry: name,
+# cells, x offset, sets.
 set spare_share 0.03
 set spare_reach 25.0
 set spare_clock clk
 set spare_extra_clusters {
-    arbiter_west u_arb.* -5.0 4
-    arbiter_east u_arb.* 5.0 4
+    arbiter_west u_arb.u_hook.read_request_q* -5.0 4
+    arbiter_east u_arb.u_hook.read_request_q* 5.0 4
+}
+
+# RESPIN HOOK
+# The b0 mask reads hdr_request_q and spill_any_q, which have no load in a0,
+# so placement put each header flag beside its slice, up to 500 um from the
+# arbiter. Each header flag goes beside the read request of its slice, and
+# spill_any_q to the centre of the read requests. Pairs: registers, anchors.
+set hook_beside {
+    u_arb.u_hook.hdr_request_q* u_arb.u_hook.read_request_q*
+    u_arb.u_hook.spill_any_q* u_arb.u_hook.read_request_q*
 }
 
 # SCAN

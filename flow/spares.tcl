@@ -1,5 +1,61 @@
 source flow/load.tcl
 
+# RESPIN HOOK
+# Registers that the b0 change reads but a0 leaves without loads would sit
+# beside their sources. Each goes next to its anchor after global placement:
+# the anchor of the same bus index, or else the centre of all anchors. The
+# spare clusters placed beside the anchors then reach them all. Detailed
+# placement makes the places legal.
+proc index_of {name} {
+    if {[regexp {\[([0-9]+)\\?\]} $name match index]} {
+        return $index
+    }
+    return ""
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set hook_moves 0
+foreach {movers anchors} $hook_beside {
+    set anchor_cells [dict create]
+    set sum_x 0
+    set sum_y 0
+    foreach inst [$block getInsts] {
+        if {![string match $anchors [$inst getName]]} continue
+        dict set anchor_cells [index_of [$inst getName]] $inst
+        lassign [centre_of $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [dict size $anchor_cells]
+    if {$count == 0} {
+        error "no cells match the hook's anchors $anchors"
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match $movers [$inst getName]]} continue
+        set index [index_of [$inst getName]]
+        if {$index ne "" && [dict exists $anchor_cells $index]} {
+            lassign [centre_of [dict get $anchor_cells $index]] x y
+        } else {
+            set x [expr {$sum_x / $count}]
+            set y [expr {$sum_y / $count}]
+        }
+        set row [[[lindex [$block getRows] 0] getSite] getHeight]
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y + $row / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    if {$moved == 0} {
+        error "no cells match the hook's registers $movers"
+    }
+    puts "hook: $moved of $movers beside $anchors"
+    incr hook_moves $moved
+}
+
 # SPARE KINDS
 # The library has no two-input multiplexer: an AO22 with an inverter of the
 # same cluster forms one. The scan flop is clocked, chained and has D tied.
