@@ -397,6 +397,15 @@ final-checks:
 
 .PHONY: signoff final-checks route-slice route-top gds-slice gds-top
 
+# CELL COUNTS
+# The tables of the plan's cell counts: cells and registers by unit at
+# synthesis, routed cells by class, and the engine against the plan
+cell-counts: $(BUILD)/slice/5_3_final.odb $(BUILD)/top/5_3_final.odb
+	python3 scripts/cell_counts.py --output $(BUILD)/cell_counts.rst
+	@echo "tables in $(BUILD)/cell_counts.rst"
+
+.PHONY: cell-counts
+
 # FLAT TIMING
 # The whole chip with the slices' own cells, from sign-off's final netlists
 # and extracted parasitics: setup at SS and hold at FF, in both modes. All
