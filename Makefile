@@ -383,11 +383,15 @@ scan-flush: $(BUILD)/slice/$(LAYOUT_STAGE).odb $(BUILD)/top/$(LAYOUT_STAGE).odb
 # and then on the top, and the project's own checks on the routed layouts.
 # Every step runs; the target fails if any of them failed.
 # Every run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
+# SIGNOFF_LEVELS names the levels that the sign-off command judges, slice
+# and top by default; everything is built and checked in any case.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_LEVELS ?= slice top
 signoff: gds-slice views-slice gds-top
 	status=0; \
-	signoff run signoff/mte_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/mte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/mte_$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) -k final-checks || status=1; \
 	exit $$status
 

@@ -52,6 +52,11 @@ proc read_constraints {} {
     unset_case_analysis [get_ports [concat {scan_in[*]} $free_test_ports]]
     if {[llength $free_test_pins]} {
         unset_case_analysis [get_pins $free_test_pins]
+        # Their slew and hold are repaired; setup from them is shift's
+        # alone. Timed at 1 GHz, the lockup latches behind them borrowed,
+        # the worst slack read 0.0, and the last repair on the extracted
+        # wires left two input paths 3 ps short at sign-off.
+        set_false_path -setup -through [get_pins $free_test_pins]
     }
     # The functional constraints give the scan inputs no window. Their early
     # edge, as in shift, lets repair mend hold from each port to its first

@@ -112,7 +112,10 @@ set free_test_pins {u_slice*/scan_out[*]}
 set slew_margin 10
 set setup_margin 20
 set hold_margin 10
-set routed_setup_margin 5
+# On the extracted wires sign-off read the AXI read-data inputs 11 ps worse
+# than the flow (m_axi_rdata[179]: +8.1 ps in the flow, -3.0 ps at sign-off),
+# so the last repair aims 15 ps over.
+set routed_setup_margin 15
 set routed_hold_margin 5
 
 # GDS
