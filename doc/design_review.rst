@@ -94,13 +94,19 @@ First review
      - The b0 arbiter change had no hooks: about 39 gates over 360 um.
      - medium
      - a0 registers each slice's read valid and ``mrd_hdr`` and
-       ``spill_any`` beside the arbiter (kept by name) and keeps 150 ps of
-       slack on request-to-grant.
+       ``spill_any`` beside the arbiter (kept by name), places the header
+       flags and ``spill_any_q`` beside the read requests and the arbiter's
+       spare clusters beside them, and keeps 150 ps of slack on
+       request-to-grant.
      - routed top (``make hook-top LAYOUT_STAGE=5_3_final``): all 17 hook
-       flops present, request-to-grant slack +178.6 ps at SS on extracted
-       wires with the clock tree; the b0 gate count and the b0 bench run
-       wait for revision b0
-     - open
+       flops present, request-to-grant slack and the distances of the
+       header flags and spares (run 23); the b0 change itself routed on the
+       a0 top with 24 gates, request to grant at least +117 ps at SS
+       (``make eco-top eco-gates``, run 23); the b0 bench passes on the b0
+       RTL (sign-off bench and coverage checks on the b0 configurations).
+       The first b0 trial found the header flags up to 486 um from the
+       arbiter (records, a0 closure).
+     - passes on the a0 layout; b0's whole sign-off open
    * - DR-9
      - NUM_CTX below 16; CTX_LIMIT 0 never ends; configuration rewritten
        while busy.
