@@ -85,7 +85,7 @@ layers = ["V0", "M1"]
 # The nets that the change rewires reach the spare cells' M1 pins through V1
 # vias, which the check counts on M1; their M1 shapes are a0's.
 except = ["u_regs.spill_seen_q_n", "u_regs.spill_seen_set", "u_regs.spill_seen_run", "u_regs.spill_seen_next",
-          "spare_c0002_low", "_12302_", "_11895_", "net1539", "sts_spill_seen_tie", "sts_spill_seen"]
+          "spare_c0002_low", "_12302_", "_11895_", "net1539", "sts_spill_seen"]
 reason = "revision b0 is a metal-only respin of a0: an XOR of the two GDS may differ only in V1 and above; the listed nets are those that the change rewires, whose V1 vias to the cells' M1 pins are new or cut, while M1 itself stays as in a0 (GDS XOR)"
 
 [[goal]]
