@@ -115,3 +115,19 @@ eco-gates-slice: $(B0)/slice/5_3_final.odb
 
 eco-gates-top: $(B0)/top/5_3_final.odb
 	python3 scripts/eco_gates.py $(BUILD)/top/5_3_final.v $(B0)/top/5_3_final.v
+
+# CHECKS ON THE B0 NETLISTS
+# The scan flush and the four-state reset check, as for a0's routed
+# netlists. b0 keeps a0's chains, whose lengths a0's stitch logs give.
+b0-checks: scan-flush-b0 xcheck-b0
+
+scan-flush-b0: $(B0)/slice/5_3_final.odb $(B0)/top/5_3_final.odb
+	python3 scripts/scan_flush.py --slice $(B0)/slice/5_3_final.v --top $(B0)/top/5_3_final.v \
+	  --slice-log $(BUILD)/slice/3_3_chains.log --top-log $(BUILD)/top/3_3_chains.log \
+	  --work $(B0)/scan_flush --threads 4
+
+xcheck-b0: $(B0)/slice/5_3_final.odb $(B0)/top/5_3_final.odb
+	$(MAKE) --no-print-directory -k xcheck-slice-gate xcheck-top-gate XCHECK_WORK=$(B0)/xcheck \
+	  SLICE_NETLIST=$(B0)/slice/5_3_final.v TOP_NETLIST=$(B0)/top/5_3_final.v
+
+.PHONY: b0-checks scan-flush-b0 xcheck-b0

@@ -182,8 +182,8 @@ def reaches_port(netlist, net, port):
     return True
 
 
-def logged_lengths(netlist_path):
-    log = Path(netlist_path).parent / "3_3_chains.log"
+def logged_lengths(netlist_path, log=None):
+    log = Path(log) if log else Path(netlist_path).parent / "3_3_chains.log"
     if not log.is_file():
         raise Failure(f"missing stitch log {log}")
     lengths = {}
@@ -226,6 +226,8 @@ def main():
     parser.add_argument("--slice", required=True, help="placed slice netlist")
     parser.add_argument("--top", required=True, help="placed top netlist")
     parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--slice-log", help="the slice's stitch log, if not beside its netlist (a metal-only change keeps a0's chains)")
+    parser.add_argument("--top-log", help="the top's stitch log, if not beside its netlist")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
     work = Path(arguments.work).resolve()
@@ -247,8 +249,9 @@ def main():
         expected = []
         box_chains = {}
         trace_errors = []
+        logs = {"slice": arguments.slice_log, "top": arguments.top_log}
         for level, netlist, boxes in (("slice", slice_netlist, {}), ("top", top_netlist, box_chains)):
-            logged = logged_lengths(netlist.path)
+            logged = logged_lengths(netlist.path, logs[level])
             chains = netlist.ports["scan_out"][1]
             if sorted(logged) != list(range(chains)):
                 raise Failure(f"{level}: stitch log lists chains {sorted(logged)}, netlist has {chains}")

@@ -118,7 +118,7 @@ except = ["u_arb.u_hook.hdr_hold_0", "spare_arbiter_east_low", "_10593_", "_1099
           "spare_arbiter_west_low", "_10594_", "u_arb.u_hook.read_request_n_1", "_00170_",
           "u_arb.u_hook.hdr_hold_2", "_10595_", "u_arb.u_hook.read_request_n_2", "_00171_",
           "u_arb.u_hook.hdr_hold_3", "_10596_", "u_arb.u_hook.read_request_n_3", "_00172_",
-          "u_arb.u_hook.hdr_hold_4", "_10597_", "u_arb.u_hook.read_request_n_4", "_00173_",
+          "u_arb.u_hook.hdr_hold_4", "_10597_", "u_arb.u_hook.read_request_n_4",
           "u_arb.u_hook.hdr_hold_5", "_10598_", "u_arb.u_hook.read_request_n_5", "_00174_",
           "u_arb.u_hook.hdr_hold_6", "_10599_", "u_arb.u_hook.read_request_n_6", "_00175_",
           "u_arb.u_hook.hdr_hold_7", "_10600_", "u_arb.u_hook.read_request_n_7", "_00176_"]
