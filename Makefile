@@ -379,15 +379,18 @@ scan-flush: $(BUILD)/slice/$(LAYOUT_STAGE).odb $(BUILD)/top/$(LAYOUT_STAGE).odb
 .PHONY: scan-flush
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on the slice
-# and then on the top, and the project's own checks on the routed layouts.
-# Every step runs; the target fails if any of them failed.
-# Every run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
-# SIGNOFF_LEVELS names the levels that the sign-off command judges, slice
-# and top by default; everything is built and checked in any case.
+# Both levels of a0 from a clean checkout to GDS, b0 from them by its
+# metal-only changes, the sign-off command on each configuration in turn,
+# and the project's own checks on the routed layouts of both revisions
+# (a0 identity, b0 gate count, XOR, scan flush and reset check). Every step
+# runs; the target fails if any of them failed.
+# Every run records its figures in runs/signoff.csv (SIGNOFF_FLAGS; the
+# release run adds --release). SIGNOFF_LEVELS names the configurations that
+# the sign-off command judges, both levels of both revisions by default;
+# everything is built and checked in any case.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_LEVELS ?= slice top
-signoff: gds-slice views-slice gds-top
+SIGNOFF_LEVELS ?= slice top slice_b0 top_b0
+signoff: gds-slice views-slice gds-top eco
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/mte_$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -397,7 +400,7 @@ signoff: gds-slice views-slice gds-top
 
 final-checks:
 	$(MAKE) -k LAYOUT_STAGE=5_3_final check-slice check-top hook-top vt-share pin-order xcheck-slice-gate xcheck-top-gate \
-	  clock-report flat-timing scan-flush
+	  clock-report flat-timing scan-flush layout-identity-check eco-gates xor-slice xor-top b0-checks
 
 .PHONY: signoff final-checks route-slice route-top gds-slice gds-top
 
