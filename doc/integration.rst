@@ -81,6 +81,19 @@ within 1 ps. The SS figure is above the 500 ps that the plan aimed at; the
 plan's clocking section gives the cause (the way from the west edge to the
 eastern slices, and the slices' own trees).
 
+Revisions a0 and b0
+-------------------
+
+b0 is a metal-only respin of a0: the outline, the pins and their order, the
+power pins and straps, the clock tree, the scan chains and every cell's
+place are a0's, and the GDS of the two differ only on V1 and above. What an
+integrator sees differ (interface specification, Revisions): STATUS.SPILL_SEEN
+is set by a run's first memory spill and cleared by START (0 in a0), and no
+header read is issued on AR while any slice spills its stack to memory. In
+the timing views the slice's ``sts_spill_seen`` is a register output in b0
+(a constant in a0). ``make handoff`` writes each revision's views under
+``build/handoff/a0`` and ``build/handoff/b0``.
+
 Software
 --------
 
