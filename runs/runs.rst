@@ -153,6 +153,61 @@ DRC counts the router's markers. Each run's record is beside this file.
      - 0
      - 172,670 (73.0%)
      - second_route.rst
+   * - 20
+     - slice
+     - 7b9fdd8, flow 0f3c669 (layout unchanged since)
+     - sign-off DRC, three more draws (seeds 11, 12, 13)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in 3 x 44 windows
+     - 10,558 (53.1%)
+     - a0_closure.rst
+   * - 21
+     - top
+     - 7b9fdd8, flow c612633 and e764de4
+     - routed; sign-off slack and electrical checks alone; first b0 trial
+     - +44.3 at the flops (c612633), -3.0 (e764de4)
+     - -4.5 (e764de4)
+     - n/a
+     - none
+     - 0
+     - 172,655 (73%)
+     - a0_closure.rst
+   * - 22
+     - slice
+     - 7b9fdd8, flow e764de4, clean checkout
+     - routed; sign-off run 5, SIGNOFF PASS (lock and goals compared)
+     - +24.9 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - none
+     - 0
+     - 10,558 (53.1%)
+     - a0_closure.rst
+   * - 23
+     - both, b0
+     - b0 patch on 7b9fdd8, flow b161ad3
+     - metal-only ECO on the routed a0 databases
+     - new logic +118.7 (slice), +143.5 (top, with the slices' new status pins)
+     - 0
+     - +20.6 (slice), +38.9 (top), new logic
+     - none
+     - 0
+     - unchanged
+     - a0_closure.rst
+   * - 24
+     - top
+     - 7b9fdd8, flow b161ad3, clean checkout
+     - routed; sign-off run 3 of the top: 28 checks pass, levels fails (no slice run beside it)
+     - +42.9 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - none
+     - 0
+     - 172,748 (73.1%)
+     - a0_closure.rst
 
 Function and throughput runs:
 

@@ -13,16 +13,16 @@ mte_slice,timed_endpoints,51084
 mte_slice,wire_length_um,328251
 mte_top,bench_cycles_per_object,3.58
 mte_top,bench_cycles_per_object_ctx8,5.95
-mte_top,cell_area_um2,8169.89
+mte_top,cell_area_um2,8525.14
 mte_top,core_area_um2,50318
 mte_top,die_area_um2,238782
 mte_top,excepted_endpoints,401
-mte_top,exceptions,16
-mte_top,hold_slack_ns,0.009062
+mte_top,exceptions,17
+mte_top,hold_slack_ns,0.010601
 mte_top,max_delays_ns,8
 mte_top,period_ns,1
-mte_top,power_mw,260.11
-mte_top,setup_slack_ns,0
+mte_top,power_mw,18.8987
+mte_top,setup_slack_ns,0.042929
 mte_top,synth_cells,29429
-mte_top,timed_endpoints,51585
-mte_top,wire_length_um,1.58621e+06
+mte_top,timed_endpoints,51569
+mte_top,wire_length_um,1.58837e+06

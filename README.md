@@ -12,39 +12,47 @@ termination logic and the registers.
 
 ![Routed top: eight slices over the south logic strip](doc/images/mte_top_routed.png)
 
-**Status: revision a0 signed off at both levels.** The sign-off command
-gives SIGNOFF PASS for the slice (run 18) and for the top (run 19).
-Revision b0 is not started, so the design as a whole (both revisions and
-their XOR) is not done. **RTL freeze: commit 70c9e53**, with one change
-since, named with its reason in its commit (7b9fdd8: the reset
-synchronizer's test bypass from kit cells, for sign-off's crossing check).
-The figures below come from the flow, constraints and RTL at commit 0f3c669:
-slice sign-off run 4 (run 18) and top sign-off run 2 (run 19), each a whole
-run of the sign-off command. Each figure names its run in
-[runs/runs.rst](runs/runs.rst).
+**Status: revision a0 passes every check of the sign-off command at both
+levels from clean checkouts, but not yet in one run of both; revision b0 is
+built and not yet signed off.** The slice gives SIGNOFF PASS (run 22, a
+clean checkout of e764de4, whose slice layout is byte for byte that of the
+final commit). The top's run 24 (`make signoff SIGNOFF_LEVELS=top` from a
+clean checkout of b161ad3) passes 28 checks and fails `levels` alone,
+because it judged the top without a run of the slice in its build folder;
+with the slice's run 22 on the same GDS and RTL the check passes. Both runs
+compared the project with the specification's lock. Revision b0 is made
+from the a0 layouts by metal-only changes (6 gates in the slice, 24 at the
+top; the XOR of both levels differs on V1 and above only), and the
+sign-off checks run on it so far pass (run 23); its whole sign-off runs and
+release 1.0 are open. **RTL freeze: commit 70c9e53**, with one change
+since, named with its reason in its commit (7b9fdd8). The figures below
+come from runs 22 and 24 (flow, constraints and RTL at b161ad3; the
+slice's layout is unchanged since 0f3c669) unless a row names another run;
+each run is in [runs/runs.rst](runs/runs.rst), and this round's record is
+[runs/a0_closure.rst](runs/a0_closure.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup 0.0 ps at the scan lockup latches, where the latch borrows, and +32.1 ps at the flops, hold +9.1 ps (sign-off, every mode and corner) | runs 18, 19 |
-| flat timing across both levels (own script) | met | between registers: setup +44.3 ps (func, SS), +771.2 ps (shift, SS); hold +6.5 ps (FF, both modes); across the slice boundary +95.7 ps (top to slice), +119.0 ps (slice to top) | `make flat-timing`, run 19 |
-| throughput, workload at CTX_LIMIT 16 | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95) | top bench `workload` |
-| slice utilization (cells, taps, SRAMs over the core) | 53% | 53.1% routed (106.704 x 192.24 um, aspect 1.80) | run 18, `make check-slice` |
-| top outline | rectangle, long edge south | 952.992 x 250.56 um | run 19 |
+| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup +42.9 ps, hold +10.6 ps (shift: +748.7 ps, +10.6 ps) (sign-off, every mode and corner) | runs 22, 24 |
+| flat timing across both levels (own script) | met | between registers: setup +42.7 ps (func, SS), +748.5 ps (shift, SS); hold +9.2 ps (FF, both modes); across the slice boundary +106.2 ps (slice to top), +127.9 ps (top to slice) | `make flat-timing`, run 24 |
+| throughput, workload at CTX_LIMIT 16 | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95); the same on b0 | top bench `workload`, run 24 |
+| outlines (locked goals) | slice 20,513 um2, top 238,782 um2 | slice 106.704 x 192.24 um (20,512.8 um2, 53.1% utilization); top 952.992 x 250.56 um | runs 22, 24 |
 | channels between slices | at most 12 um | 10.368 um | `make check-top` |
 | south pin order | frozen order of the integration notes | 894 pins in order | `make pin-order` |
-| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | `make check`, runs 18, 19 |
-| SLVT share | at most 32% of cells | slice 6.3%, top 15.0% (routed) | `make vt-share` |
-| spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.7%, 21.0 um | `make check` |
-| static IR drop | 1.0% slice, 1.9% top | slice 0.18%; top 0.94% VDD, 1.29% VSS | runs 18, 19 |
-| clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 15.6 ps at SS (sign-off clocks check; clock pin slew at TT 55.9 ps and 28.5 ps) | runs 18, 19, `make clock-report` |
-| b0 request-to-grant slack | at least 150 ps | +178.6 ps routed, all 17 hook flops kept | `make hook-top` |
-| cells per slice | 28,000 planned | 33,875 at synthesis (NUM_CTX 16, the lowest allowed) | run 18 |
-| cells at the top | 17,000 planned | 29,429 at synthesis | run 19 |
-| bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.5%, 99.1% | sign-off |
-| mutants | 85% of 30, 70% of 20 control | both levels pass | sign-off |
-| scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists | `make scan-flush` |
-| no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists | `make xcheck` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass; the command's DRC sample was 44 of 220 windows (slice) and 500 of 2,496 (top) | runs 18, 19 |
+| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | runs 22, 24 |
+| SLVT share | at most 32% of cells | slice 6.3%, top 11.0% (routed) | `make vt-share` |
+| spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.5%, 21.0 um | `make check` |
+| static IR drop | 1.0% slice, 1.9% top | slice 0.18%; top 0.33% VDD and VSS without the slices' currents (run 24 judged the top alone); 0.94% and 1.29% with them in run 19 | runs 22, 24 |
+| clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 18.2 ps at SS (sign-off clocks check) | runs 22, 24 |
+| top clock latency (plan's aim) | near 500 ps at SS | 665.9 ps at the port registers (TT 513.7, FF 427.6): open | `make clock-report` |
+| b0 request-to-grant slack | at least 150 ps kept in a0 | +263.1 ps in a0, header flags 0.5 um and arbiter spares 7.3 um from the read requests; after b0's change at least +117.2 ps | `make hook-top`, run 23 |
+| b0 changes | at most 30 gates each, metal only | slice 6 cells, top 24; XOR differs on V1 and above only (slice 8 of 32 layers, top 12 of 40) | `make eco-gates xor-slice xor-top`, run 23 |
+| cells | 28,000 per slice and 17,000 at the top first planned; about 34,000 and 29,500 corrected | 33,875 and 29,429 at synthesis; 43,990 and 66,031 routed (plan, cell counts) | `make cell-counts` |
+| bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.5%, 99.1% | runs 22, 24 |
+| mutants | 85% of 30, 70% of 20 control | both levels pass | runs 22, 24 |
+| scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists of a0 and of b0 | `make scan-flush`, `make b0-checks` |
+| no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists of a0 and b0 | `make xcheck`, `make b0-checks` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on one draw of 500 of 2,496 windows | runs 20, 22, 24 |
 
 The top's first sign-off run (run 17) failed gate-level simulation,
 crossings, electrical, three shift-mode timing items and static drop. The
@@ -54,17 +62,34 @@ out of slew repair, no hold window on the scan inputs, and M6 straps too
 sparse over the slices for the drop analysis's model of a slice's current)
 and their fixes are in [runs/second_route.rst](runs/second_route.rst).
 
+The top's functional setup had read 0.0 ps in run 19, at the scan lockup
+latches; its constraints now hold the slices' scan outputs in the
+functional mode, and what that uncovered (slew repair, port buffers, two
+read-data inputs), the respin hook that a0 had not placed for b0, the clock
+latency trials and the DRC draws are in
+[runs/a0_closure.rst](runs/a0_closure.rst).
+
 ## What is open
 
-- The top's clock latency at SS is 656 ps, above the 500 ps that the plan
-  aims at; it is not charged to the port budgets, and the clocks check
-  passes.
-- The slices are 21% over their planned cell count with NUM_CTX at its
-  lowest legal value (16), and the top is over its plan as well.
-- DRC is judged on the sign-off command's sample of windows (44 of 220 in
-  the slice, 500 of 2,496 at the top); the other windows were not run.
-- Revision b0 (DR-8's gate count and bench run), the A0/B0 XOR and the
-  hand-off of both revisions.
+- Revision b0: the whole sign-off runs of both b0 configurations, and
+  release 1.0 (`make signoff` with `--release`). Run 23's checks on b0
+  (structure, equivalence with the b0 synthesis, slack, routing,
+  electrical, frozen outline and layers at the slice) pass.
+- The top's DRC beyond the command's first draw: a second draw (seed 21)
+  has not run on the final layout.
+- The top's clock latency at SS is 666 ps at the port registers, above the
+  plan's aim of about 500 ps, set by the way from the west edge to the
+  eastern slices and by the slices' own trees (plan, clocking).
+- CI took 1,423 s (23 min 53 s with its set-up) from a clean clone on a
+  loaded machine, against the aim of 20 minutes.
+- The project's own equivalence step does not decide on routed netlists;
+  the routed and b0 netlists rest on sign-off's equivalence check.
+- Cells: the slices are 21% over the first estimate with NUM_CTX at its
+  lowest legal value (16), the top 73% (plan, cell counts).
+- The top's run 24 failed `levels` alone: it judged the top without a run
+  of the slice in its build folder. With the slice's run 22 (the same GDS
+  and RTL) beside it the check passes (`--only levels`); a run of both
+  levels from one clone is the next sign-off (signoff/pending).
 
 ## Building and testing
 
@@ -78,16 +103,22 @@ through placement with their target checks, equivalence checks, the respin
 hook, the SLVT share and the south pin order, runs the four-state reset
 check, and the early sign-off of both levels.
 
-`make signoff` builds both levels from a clean checkout to GDS (slice first,
-its routed views for the top), runs the sign-off command on the slice and
-then on the top, and then the project's own checks on the routed layouts
-(`final-checks`: target checks, respin hook, SLVT share, pin order, reset
-check of the routed netlists, clock report, flat timing, scan flush). `make
-handoff` collects the hand-off views (GDS, LEF, Liberty per corner,
-netlists, SPEF, SDC) under `build/handoff`. Other targets: `make route-slice
-route-top gds-slice gds-top views-slice`, `make check` (`LAYOUT_STAGE=5_3_final`
-for the routed layouts), `make clock-report`, `make flat-timing`, `make
-pictures`, `make early`, `make equivalence`, `make scan-flush`, `make xcheck`.
+`make signoff` builds both levels of a0 from a clean checkout to GDS (slice
+first, its routed views for the top), makes b0 from them by its metal-only
+changes, runs the sign-off command on each configuration in
+`SIGNOFF_LEVELS` (`slice top slice_b0 top_b0` by default), and then the
+project's own checks on the routed layouts (`final-checks`: target checks,
+respin hook, SLVT share, pin order, reset check, clock report, flat timing,
+scan flush, a0 identity, b0 gate count, XOR, b0 scan flush and reset
+check). `make handoff` writes the hand-off of both revisions and levels
+under `build/handoff/REV/LEVEL` (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, stand-alone SDC per mode, pins, spare map, reports). Other
+targets: `make route-slice route-top gds-slice gds-top views-slice`, `make
+b0-sources b0-synth eco-slice views-slice-b0 eco-top eco-gates b0-checks`,
+`make xor-slice xor-top`, `make layout-identity-check`, `make check`
+(`LAYOUT_STAGE=5_3_final` for the routed layouts), `make clock-report`,
+`make flat-timing`, `make cell-counts`, `make pictures`, `make early`, `make
+equivalence`, `make scan-flush`, `make xcheck`.
 
 The project needs the `signoff` command (its sign-off: only SIGNOFF PASS is
 signed off), the synthesis, layout, simulation and equivalence tools named in
@@ -102,8 +133,9 @@ Python 3 and the ASAP7 platform in `$FLOW_HOME`. Build results go to
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/` and `top/` units |
 | `tb/`, `tests/`, `model/` | slice and top benches, generated cases with their generators, the reference model |
 | `constraints/` | SDC per level and mode |
-| `flow/`, `scripts/` | layout stages from floorplan to GDS, target checks, clock report, flat timing, pictures |
+| `flow/`, `scripts/` | layout stages from floorplan to GDS, target checks, clock report, flat timing, pictures, hand-off views, cell counts, layout identity, XOR, spare map |
+| `eco/`, `mk/` | revision b0: RTL and bench patches, the metal-only ECO stages; make rules of b0 and the hand-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/`, `designs/` | sign-off configurations and locked limits |
+| `signoff/`, `designs/` | sign-off configurations of both revisions and locked limits |
 | `doc/` | [plan](doc/plan.rst) (specification, floorplan, clocking, layout stages), [interface](doc/interface.rst) (ports and registers), [integration notes](doc/integration.rst), [design review](doc/design_review.rst) |
 | `runs/` | table and records of the runs, sign-off figures (`signoff.csv`) |
