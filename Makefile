@@ -384,10 +384,12 @@ scan-flush: $(BUILD)/slice/$(LAYOUT_STAGE).odb $(BUILD)/top/$(LAYOUT_STAGE).odb
 # and the project's own checks on the routed layouts of both revisions
 # (a0 identity, b0 gate count, XOR, scan flush and reset check). Every step
 # runs; the target fails if any of them failed.
-# Every run records its figures in runs/signoff.csv (SIGNOFF_FLAGS; the
-# release run adds --release). SIGNOFF_LEVELS names the configurations that
-# the sign-off command judges, both levels of both revisions by default;
-# everything is built and checked in any case.
+# A run records its figures in runs/signoff.csv (SIGNOFF_FLAGS). The
+# release run is made with SIGNOFF_FLAGS=--release once the record of the
+# same layouts is committed: the command compares a release's figures with
+# the record, and refuses --record beside --release. SIGNOFF_LEVELS names
+# the configurations that the sign-off command judges, both levels of both
+# revisions by default; everything is built and checked in any case.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LEVELS ?= slice top slice_b0 top_b0
 signoff: gds-slice views-slice gds-top eco

@@ -24,6 +24,7 @@ name = "mte_slice"
 lef = "build/b0/slice/final/mte_slice.lef"
 gds = "build/b0/slice/final/mte_slice.gds"
 lib = { slow = "build/b0/slice/final/mte_slice_ss.lib", typical = "build/b0/slice/final/mte_slice_tt.lib", fast = "build/b0/slice/final/mte_slice_ff.lib" }
+report = "build/signoff/mte_slice_b0/report.json"
 
 # The slice's SRAMs, with the project's simulation models
 [[macro]]
