@@ -5,7 +5,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 
 .DELETE_ON_ERROR:
-.PHONY: all lint synth-slice place-slice views-slice synth-top place-top early equivalence \
+.PHONY: all lint synth-slice place-slice views-slice synth-top place-top early equivalence equivalence-routed equivalence-routed-slice equivalence-routed-top \
         equivalence-slice equivalence-top check check-slice check-top clean FORCE
 
 all: place-top
@@ -215,6 +215,18 @@ equivalence-slice: $(BUILD)/slice/3_4_placed.odb
 equivalence-top: $(BUILD)/top/3_4_placed.odb
 	$(call equivalence,mte_top,$(BUILD)/top/equivalence,$(BUILD)/top/3_4_placed.v,$(BUILD)/top/stages,$(BUILD)/slice/early/mte_slice_ss.lib,$(TOP_RTL),free)
 
+# The routed netlists of a0 against the same RTL, with the synthesis stages
+# as hints. The b0 netlists are left to sign-off's equiv check: they keep
+# a0's synthesis names, while the b0 RTL's reference numbers its nets anew,
+# and the search finds no relation between the registers in its budget.
+equivalence-routed: equivalence-routed-slice equivalence-routed-top
+
+equivalence-routed-slice: $(BUILD)/slice/5_3_final.odb
+	$(call equivalence,mte_slice,$(BUILD)/slice/equivalence_routed,$(BUILD)/slice/5_3_final.v,$(BUILD)/slice/stages,$(SRAM_LIBS),$(SLICE_RTL),dont_care)
+
+equivalence-routed-top: $(BUILD)/top/5_3_final.odb $(FINAL_VIEWS)
+	$(call equivalence,mte_top,$(BUILD)/top/equivalence_routed,$(BUILD)/top/5_3_final.v,$(BUILD)/top/stages,$(BUILD)/slice/final/mte_slice_ss.lib,$(TOP_RTL),free)
+
 clean:
 	rm -rf $(BUILD)/slice $(BUILD)/top
 
@@ -402,7 +414,7 @@ signoff: gds-slice views-slice gds-top eco
 
 final-checks:
 	$(MAKE) -k LAYOUT_STAGE=5_3_final check-slice check-top hook-top vt-share pin-order xcheck-slice-gate xcheck-top-gate \
-	  clock-report flat-timing scan-flush layout-identity-check eco-gates xor-slice xor-top b0-checks
+	  clock-report flat-timing scan-flush equivalence-routed layout-identity-check eco-gates xor-slice xor-top b0-checks
 
 .PHONY: signoff final-checks route-slice route-top gds-slice gds-top
 

@@ -13,51 +13,10 @@ work=$(realpath -m "$2")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# The spare cells drive nothing but the scan inputs of their chains and the
-# scan-out gates, which scan_en = 0 leaves unread: the copy leaves them out
-# and ties their nets. eqcheck pairs no register with a spare flop.
-awk '$1 == "wire" && $2 ~ /^spare_/ { name = $2; sub(/;$/, "", name); spare[name] = 1 }
-     !skip && $1 ~ /_ASAP7_75t_/ && $2 ~ /^spare_/ { skip = 1 }
-     $1 == "endmodule" { for (net in spare) print " assign " net " = 1'"'"'b0;" }
-     !skip { print }
-     skip && /\);[ \t]*$/ { skip = 0 }' "$netlist" > "$work/in/net.v"
-
-# A tied spare net that reached any pin but a scan input, or the gate of a
-# scan output (which drives the port or the port's buffer), would hide
-# logic from the check.
-misuse=$(awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / { master = $1; cell = $2; text = "" }
-              NR != FNR && FNR == 1 {
-                  for (net in input_of)
-                      if (net ~ /^scan_out\[/)
-                          for (step = input_of[net]; step != ""; step = input_of[step])
-                              buffered[step] = 1
-              }
-              cell != "" { text = text $0 }
-              cell != "" && /\);[ \t]*$/ {
-                  if (NR == FNR) {
-                      # The input of each buffer by its output, to follow the
-                      # scan outputs back through their buffers
-                      if (master ~ /^(BUF|HB)/ && match(text, /\.Y\([^)]*\)/)) {
-                          output = substr(text, RSTART + 3, RLENGTH - 4)
-                          if (match(text, /\.A\([^)]*\)/))
-                              input_of[output] = substr(text, RSTART + 3, RLENGTH - 4)
-                      }
-                  } else {
-                      gate = text ~ /\.Y\(scan_out\[/
-                      if (match(text, /\.Y\([^)]*\)/) && (substr(text, RSTART + 3, RLENGTH - 4) in buffered))
-                          gate = 1
-                      while (!gate && match(text, /\.[A-Za-z0-9]+\(spare_[^)]*\)/)) {
-                          pin = substr(text, RSTART + 1, RLENGTH - 1)
-                          text = substr(text, RSTART + RLENGTH)
-                          if (pin !~ /^SI\(/) print cell "." pin
-                      }
-                  }
-                  cell = ""
-              }' "$work/in/net.v" "$work/in/net.v")
-if [ -n "$misuse" ]; then
-    echo "eqcheck.sh: spare nets reach logic: $misuse" >&2
-    exit 5
-fi
+# Unused spare cells and the buffers of scan paths drive nothing that
+# scan_en = 0 leaves read: the copy leaves them out and ties their nets, since
+# eqcheck pairs no register with a spare flop
+python3 scripts/eq_netlist.py "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 libs=""
