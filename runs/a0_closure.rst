@@ -1,7 +1,7 @@
 Closure of revision a0
 ======================
 
-Runs 20 to 24: what a reader of sign-off runs 18 and 19 would still question,
+Runs 20 to 25: what a reader of sign-off runs 18 and 19 would still question,
 the fault in the respin hook that the b0 change found, and the sign-off of
 both levels from a clean checkout. RTL at 7b9fdd8 throughout.
 
@@ -96,7 +96,17 @@ Three more draws of the slice's DRC windows (``--seed`` 11, 12 and 13, 44 of
 distinct windows. The slice's layout is the same in every commit from
 0f3c669 on. A further draw at the top (seed 21) was started twice and
 stopped both times when the top's layout changed (the second time after
-158 of its 500 windows); it has not run on the final layout.
+158 of its 500 windows).
+
+Run 25 made that draw on the final a0 top (flow b161ad3; the layout is the
+one of the recorded a0 identity): ``signoff run signoff/mte_top.toml --only
+drc --seed 21 -j 10`` passed with no judged marker (314,521 markers in the
+15 rules that stock blocks break too) on 500 of 2,496 windows, in 7,255 s.
+Put beside the windows of the command's own draw of the same layout, the
+two draws covered 714 distinct windows, 286 of them in both. The listing
+of the seed-21 windows was not kept: its folder was lost with the build
+cache before it was written into this folder, so only the count and the
+verdict above stand for it.
 
 Continuous integration
 ----------------------
@@ -108,8 +118,9 @@ clone with an empty HOME, on a machine that other runs loaded (load 7 to
 In the first, the queue beside the top's function checks (the flow, the reset check, both
 early sign-offs at -j 2 and -j 3, then the slice's function checks) set the
 pace at 1,553 s; the top's function checks took 1,386 s, their mutants check
-starting with a single-threaded step of about 9 minutes. The aim of 20
-minutes is not reached.
+starting with a single-threaded step of about 9 minutes. On the CI
+machine, from a clean checkout of 69bd278, ``.ci/run`` passed in 1,125 s,
+inside the aim of 20 minutes.
 
 Sign-off from a clean checkout (runs 22 and 24)
 -----------------------------------------------

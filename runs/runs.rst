@@ -208,6 +208,17 @@ DRC counts the router's markers. Each run's record is beside this file.
      - 0
      - 172,748 (73.1%)
      - a0_closure.rst
+   * - 25
+     - top
+     - 7b9fdd8, flow b161ad3
+     - sign-off DRC, a second draw (seed 21)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in 500 windows
+     - 172,748 (73.1%)
+     - a0_closure.rst
 
 Function and throughput runs:
 

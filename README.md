@@ -52,7 +52,8 @@ each run is in [runs/runs.rst](runs/runs.rst), and this round's record is
 | mutants | 85% of 30, 70% of 20 control | both levels pass | runs 22, 24 |
 | scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists of a0 and of b0 | `make scan-flush`, `make b0-checks` |
 | no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists of a0 and b0 | `make xcheck`, `make b0-checks` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on one draw of 500 of 2,496 windows | runs 20, 22, 24 |
+| CI from a clean checkout | aim of 20 minutes | 1,125 s on the CI machine | `.ci/run` at 69bd278 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on the command's draw and a second (seed 21), 500 of 2,496 windows each, 714 distinct | runs 20, 22, 24, 25 |
 
 The top's first sign-off run (run 17) failed gate-level simulation,
 crossings, electrical, three shift-mode timing items and static drop. The
@@ -75,15 +76,12 @@ latency trials and the DRC draws are in
   release 1.0 (`make signoff` with `--release`). Run 23's checks on b0
   (structure, equivalence with the b0 synthesis, slack, routing,
   electrical, frozen outline and layers at the slice) pass.
-- The top's DRC beyond the command's first draw: a second draw (seed 21)
-  has not run on the final layout.
 - The top's clock latency at SS is 666 ps at the port registers, above the
   plan's aim of about 500 ps, set by the way from the west edge to the
   eastern slices and by the slices' own trees (plan, clocking).
-- CI took 1,423 s (23 min 53 s with its set-up) from a clean clone on a
-  loaded machine, against the aim of 20 minutes.
-- The project's own equivalence step does not decide on routed netlists;
-  the routed and b0 netlists rest on sign-off's equivalence check.
+- The project's own equivalence step proves the routed a0 netlists of
+  both levels (`make equivalence-routed`), but gives no answer on the b0
+  netlists; those rest on sign-off's equivalence check.
 - Cells: the slices are 21% over the first estimate with NUM_CTX at its
   lowest legal value (16), the top 73% (plan, cell counts).
 - The top's run 24 failed `levels` alone: it judged the top without a run
