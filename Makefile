@@ -396,6 +396,8 @@ scan-flush: $(BUILD)/slice/$(LAYOUT_STAGE).odb $(BUILD)/top/$(LAYOUT_STAGE).odb
 # and the project's own checks on the routed layouts of both revisions
 # (a0 identity, b0 gate count, XOR, scan flush and reset check). Every step
 # runs; the target fails if any of them failed.
+# The b0 configurations read the patched sources (b0-sources) and the b0
+# synthesis (b0-synth) besides the b0 layouts (eco).
 # A run records its figures in runs/signoff.csv (SIGNOFF_FLAGS). The
 # release run is made with SIGNOFF_FLAGS=--release once the record of the
 # same layouts is committed: the command compares a release's figures with
@@ -404,7 +406,7 @@ scan-flush: $(BUILD)/slice/$(LAYOUT_STAGE).odb $(BUILD)/top/$(LAYOUT_STAGE).odb
 # revisions by default; everything is built and checked in any case.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LEVELS ?= slice top slice_b0 top_b0
-signoff: gds-slice views-slice gds-top eco
+signoff: gds-slice views-slice gds-top eco b0-sources b0-synth
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/mte_$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
