@@ -21,7 +21,7 @@ mte_top,exceptions,17
 mte_top,hold_slack_ns,0.010601
 mte_top,max_delays_ns,8
 mte_top,period_ns,1
-mte_top,power_mw,18.8987
+mte_top,power_mw,260.222
 mte_top,setup_slack_ns,0.042929
 mte_top,synth_cells,29429
 mte_top,timed_endpoints,51569
