@@ -189,3 +189,48 @@ which the check counts on M1 (the XOR shows M1 unchanged); the b0 top reads
 setup +42.9 ps at SS and hold +10.6 ps at FF. Scan flush of
 the b0 netlists 19 of 19, four-state reset check of both b0 netlists
 passes. The whole sign-off runs of b0 are open.
+
+Both levels from one clean checkout (run 26)
+--------------------------------------------
+
+``make signoff SIGNOFF_JOBS=14`` from a clean clone of 311aeeb, beside the
+specification's lock, built both levels of a0 to GDS (the layouts match
+the recorded a0 identities) and ran the sign-off command on each level in
+turn, with ``--record``:
+
+=========================  ==================================  ==================================
+                           slice                               top
+=========================  ==================================  ==================================
+verdict                    SIGNOFF PASS, 28 checks, 1,337 s    SIGNOFF PASS, 29 checks (levels
+                                                               with the slice's run beside it),
+                                                               8,828 s
+setup, func               +24.9 ps SS, +88.8 TT, +123.7 FF    +42.9 ps SS (``bar_in_valid`` into
+                                                               a barrier lane), +196.3 TT,
+                                                               +273.6 FF
+hold, func                 +21.6 ps SS, +9.2 FF                +31.7 ps SS, +10.6 FF
+setup, shift               +4,142.2 ps SS, +4,482.2 FF         +748.7 ps SS, +867.1 FF
+hold, shift                +21.6 ps SS, +9.2 FF                +31.7 ps SS, +10.6 FF
+static drop                0.18% VDD, 0.17% VSS                0.94% VDD, 1.29% VSS (with the
+                                                               slices' currents)
+power (TT)                 30.2 mW                             260.2 mW (the slices' included)
+clock                      port registers within 22.4 ps of    within 18.2 ps of their mean at
+                           their mean at SS                    SS; mean 692.1 ps at SS, 537.6 TT,
+                                                               449.8 FF; slew 31.9 ps at TT
+DRC                        44 windows, no judged marker        500 of 2,496 windows, no judged
+                                                               marker (listed in
+                                                               ``drc_windows_top.txt``)
+coverage, mutants          99.3% lines, 98.6% branches;        99.5% lines, 99.1% branches;
+                           93.3%, control 90%                  96.7%, control 100%
+=========================  ==================================  ==================================
+
+The workload gives 3.58 cycles per object (CTX_LIMIT 8: 5.95). Both
+outlines pass their locked goals. The record (``signoff.csv``) is that of
+runs 22 and 24 but for the top's power, which now counts the slices'
+currents (260.2 mW for 18.9 mW).
+
+The same ``make signoff`` then stopped at the b0 configurations: their
+patched sources and b0 synthesis were not among the target's
+prerequisites, so the command found no RTL, bench or synthesized netlist
+(``size``, ``design``, ``bench`` and eight more checks in error). The target
+now builds them (6354a44); the b0 configurations ran from the same clone and
+build, below.

@@ -219,6 +219,17 @@ DRC counts the router's markers. Each run's record is beside this file.
      - 0 judged markers in 500 windows
      - 172,748 (73.1%)
      - a0_closure.rst
+   * - 26
+     - both, a0
+     - 7b9fdd8, flow b161ad3, clean checkout of 311aeeb
+     - routed; ``make signoff``: SIGNOFF PASS at both levels
+     - +24.9 (slice), +42.9 (top) (sign-off)
+     - 0
+     - +9.2 (slice), +10.6 (top) (sign-off)
+     - none
+     - 0
+     - 10,558 (53.1%), 172,748 (73.1%)
+     - a0_closure.rst
 
 Function and throughput runs:
 
