@@ -12,48 +12,44 @@ termination logic and the registers.
 
 ![Routed top: eight slices over the south logic strip](doc/images/mte_top_routed.png)
 
-**Status: revision a0 passes every check of the sign-off command at both
-levels from clean checkouts, but not yet in one run of both; revision b0 is
-built and not yet signed off.** The slice gives SIGNOFF PASS (run 22, a
-clean checkout of e764de4, whose slice layout is byte for byte that of the
-final commit). The top's run 24 (`make signoff SIGNOFF_LEVELS=top` from a
-clean checkout of b161ad3) passes 28 checks and fails `levels` alone,
-because it judged the top without a run of the slice in its build folder;
-with the slice's run 22 on the same GDS and RTL the check passes. Both runs
-compared the project with the specification's lock. Revision b0 is made
-from the a0 layouts by metal-only changes (6 gates in the slice, 24 at the
-top; the XOR of both levels differs on V1 and above only), and the
+**Status: revision a0 is signed off: both levels give SIGNOFF PASS in one
+`make signoff` from a clean checkout (run 26, 311aeeb), against the
+specification's lock; revision b0 is built and its sign-off runs are
+open.** The slice passes 28 checks and the top 29, `levels` included (the
+top's run reads the slice's verdict from the same build). Revision b0 is
+made from the a0 layouts by metal-only changes (6 gates in the slice, 24
+at the top; the XOR of both levels differs on V1 and above only), and the
 sign-off checks run on it so far pass (run 23); its whole sign-off runs and
 release 1.0 are open. **RTL freeze: commit 70c9e53**, with one change
 since, named with its reason in its commit (7b9fdd8). The figures below
-come from runs 22 and 24 (flow, constraints and RTL at b161ad3; the
-slice's layout is unchanged since 0f3c669) unless a row names another run;
+come from run 26 (flow, constraints and RTL as at b161ad3; the layouts
+match the a0 identities recorded in runs/) unless a row names another run;
 each run is in [runs/runs.rst](runs/runs.rst), and this round's record is
 [runs/a0_closure.rst](runs/a0_closure.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup +42.9 ps, hold +10.6 ps (shift: +748.7 ps, +10.6 ps) (sign-off, every mode and corner) | runs 22, 24 |
+| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup +42.9 ps, hold +10.6 ps (shift: +748.7 ps, +10.6 ps) (sign-off, every mode and corner) | run 26 |
 | flat timing across both levels (own script) | met | between registers: setup +42.7 ps (func, SS), +748.5 ps (shift, SS); hold +9.2 ps (FF, both modes); across the slice boundary +106.2 ps (slice to top), +127.9 ps (top to slice) | `make flat-timing`, run 24 |
-| throughput, workload at CTX_LIMIT 16 | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95); the same on b0 | top bench `workload`, run 24 |
-| outlines (locked goals) | slice 20,513 um2, top 238,782 um2 | slice 106.704 x 192.24 um (20,512.8 um2, 53.1% utilization); top 952.992 x 250.56 um | runs 22, 24 |
+| throughput, workload at CTX_LIMIT 16 | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95); the same on b0 | top bench `workload`, run 26 |
+| outlines (locked goals) | slice 20,513 um2, top 238,782 um2 | slice 106.704 x 192.24 um (20,512.8 um2, 53.1% utilization); top 952.992 x 250.56 um | run 26 |
 | channels between slices | at most 12 um | 10.368 um | `make check-top` |
 | south pin order | frozen order of the integration notes | 894 pins in order | `make pin-order` |
-| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | runs 22, 24 |
+| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | run 26 |
 | SLVT share | at most 32% of cells | slice 6.3%, top 11.0% (routed) | `make vt-share` |
 | spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.5%, 21.0 um | `make check` |
-| static IR drop | 1.0% slice, 1.9% top | slice 0.18%; top 0.33% VDD and VSS without the slices' currents (run 24 judged the top alone); 0.94% and 1.29% with them in run 19 | runs 22, 24 |
-| clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 18.2 ps at SS (sign-off clocks check) | runs 22, 24 |
-| top clock latency (plan's aim) | near 500 ps at SS | 665.9 ps at the port registers (TT 513.7, FF 427.6): open | `make clock-report` |
+| static IR drop | 1.0% slice, 1.9% top | slice 0.18%; top 0.94% VDD, 1.29% VSS with the slices' currents | run 26 |
+| clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 18.2 ps at SS (sign-off clocks check) | run 26 |
+| top clock latency (plan's aim) | near 500 ps at SS | 665.9 ps at the port registers (TT 513.7, FF 427.6); sign-off's clocks check reads a mean of 692.1 ps at SS: open | `make clock-report`, run 26 |
 | b0 request-to-grant slack | at least 150 ps kept in a0 | +263.1 ps in a0, header flags 0.5 um and arbiter spares 7.3 um from the read requests; after b0's change at least +117.2 ps | `make hook-top`, run 23 |
 | b0 changes | at most 30 gates each, metal only | slice 6 cells, top 24; XOR differs on V1 and above only (slice 8 of 32 layers, top 12 of 40) | `make eco-gates xor-slice xor-top`, run 23 |
 | cells | 28,000 per slice and 17,000 at the top first planned; about 34,000 and 29,500 corrected | 33,875 and 29,429 at synthesis; 43,990 and 66,031 routed (plan, cell counts) | `make cell-counts` |
-| bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.5%, 99.1% | runs 22, 24 |
-| mutants | 85% of 30, 70% of 20 control | both levels pass | runs 22, 24 |
+| bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.5%, 99.1% | run 26 |
+| mutants | 85% of 30, 70% of 20 control | both levels pass (slice 93.3%, control 90%; top 96.7%, 100%) | run 26 |
 | scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists of a0 and of b0 | `make scan-flush`, `make b0-checks` |
 | no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists of a0 and b0 | `make xcheck`, `make b0-checks` |
 | CI from a clean checkout | aim of 20 minutes | 1,125 s on the CI machine | `.ci/run` at 69bd278 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on the command's draw and a second (seed 21), 500 of 2,496 windows each, 714 distinct | runs 20, 22, 24, 25 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on the command's draw and a second (seed 21), 500 of 2,496 windows each, 714 distinct | runs 20, 25, 26 |
 
 The top's first sign-off run (run 17) failed gate-level simulation,
 crossings, electrical, three shift-mode timing items and static drop. The
@@ -84,10 +80,6 @@ latency trials and the DRC draws are in
   netlists; those rest on sign-off's equivalence check.
 - Cells: the slices are 21% over the first estimate with NUM_CTX at its
   lowest legal value (16), the top 73% (plan, cell counts).
-- The top's run 24 failed `levels` alone: it judged the top without a run
-  of the slice in its build folder. With the slice's run 22 (the same GDS
-  and RTL) beside it the check passes (`--only levels`); a run of both
-  levels from one clone is the next sign-off (signoff/pending).
 
 ## Building and testing
 
