@@ -234,3 +234,45 @@ prerequisites, so the command found no RTL, bench or synthesized netlist
 (``size``, ``design``, ``bench`` and eight more checks in error). The target
 now builds them (6354a44); the b0 configurations ran from the same clone and
 build, below.
+
+Revision b0 from the same clean checkout (run 27)
+-------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=14 SIGNOFF_LEVELS="slice_b0 top_b0"`` in the
+clone and build of run 26, at 6354a44: nothing of a0 was rebuilt; the
+target made the b0 sources and synthesis and ran the command on both b0
+configurations with ``--record``, then the project's own checks.
+
+=========================  ==================================  ==================================
+                           slice b0                            top b0
+=========================  ==================================  ==================================
+verdict                    SIGNOFF PASS, 29 checks (frozen     SIGNOFF PASS, 30 checks (frozen
+                           included)                           and levels included), 8,041 s
+setup, func                +21.9 ps SS, +89.3 TT               +42.9 ps SS, +196.3 TT, +273.4 FF
+hold, func                 +20.2 ps SS, +9.2 FF                +31.7 ps SS, +10.6 FF
+setup, shift               +4,139.2 ps SS                      +748.7 ps SS, +867.1 FF
+frozen                     10 of 10: ports, placement, base    10 of 10, the same
+                           layers, clock tree, pins, pin
+                           order, outline, V0, M1
+goals                      no cell added, removed, resized     the same, and the workload
+                           or moved; outline
+static drop, power         0.18%; 30.2 mW                      0.94% VDD, 1.29% VSS; 260.2 mW
+coverage, mutants          99.3% lines, 98.6% branches;        99.5%, 99.1%; 93.3%, control
+                           93.3%, control 90%                  100%
+=========================  ==================================  ==================================
+
+The b0 workload gives 3.58 cycles per object (CTX_LIMIT 8: 5.95), as a0.
+The record now holds all four configurations.
+
+The project's own checks on this build (``make final-checks``, run beside
+the b0 sign-off runs, all pass): target checks, respin hook (17 of 17 flops,
+request to grant +263.1 ps), SLVT share, 894 south pins in order, four-state
+reset check of both routed netlists of a0 and of b0, clock report (top port
+registers 665.9 ps at SS), flat timing (+42.7 ps setup func SS, +748.5 ps
+shift, +9.2 ps hold FF between registers), scan flush 19 of 19 chains in
+7,224 shift cycles on the a0 and the b0 netlists, equivalence of the routed
+a0 netlists (slice 18 s, top 14 s), a0 identity (35 and 43 lines as
+recorded), b0 gates (slice 6 cells, top 24) and the XOR (slice 8 of 32
+layers, top 12 of 40, all on V1 and above). ``make handoff`` on the same
+build wrote all four levels; each sign-off excerpt names the GDS handed off
+as the one judged.

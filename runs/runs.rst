@@ -230,6 +230,17 @@ DRC counts the router's markers. Each run's record is beside this file.
      - 0
      - 10,558 (53.1%), 172,748 (73.1%)
      - a0_closure.rst
+   * - 27
+     - both, b0
+     - b0 patch on 7b9fdd8, flow b161ad3, build of run 26 at 6354a44
+     - metal-only ECO; ``make signoff`` of both b0 levels: SIGNOFF PASS at both
+     - +21.9 (slice), +42.9 (top) (sign-off)
+     - 0
+     - +9.2 (slice), +10.6 (top) (sign-off)
+     - none
+     - 0
+     - unchanged
+     - a0_closure.rst
 
 Function and throughput runs:
 

@@ -12,25 +12,27 @@ termination logic and the registers.
 
 ![Routed top: eight slices over the south logic strip](doc/images/mte_top_routed.png)
 
-**Status: revision a0 is signed off: both levels give SIGNOFF PASS in one
-`make signoff` from a clean checkout (run 26, 311aeeb), against the
-specification's lock; revision b0 is built and its sign-off runs are
-open.** The slice passes 28 checks and the top 29, `levels` included (the
-top's run reads the slice's verdict from the same build). Revision b0 is
-made from the a0 layouts by metal-only changes (6 gates in the slice, 24
-at the top; the XOR of both levels differs on V1 and above only), and the
-sign-off checks run on it so far pass (run 23); its whole sign-off runs and
-release 1.0 are open. **RTL freeze: commit 70c9e53**, with one change
-since, named with its reason in its commit (7b9fdd8). The figures below
-come from run 26 (flow, constraints and RTL as at b161ad3; the layouts
-match the a0 identities recorded in runs/) unless a row names another run;
-each run is in [runs/runs.rst](runs/runs.rst), and this round's record is
+**Status: revisions a0 and b0 are signed off at both levels: all four
+configurations give SIGNOFF PASS from one clean checkout against the
+specification's lock (a0 in run 26, `make signoff` from a clean clone of
+311aeeb; b0 in run 27, the same clone and build at 6354a44, after the
+target was made to build the b0 sources). Release 1.0, the `--release`
+run against the record that these runs wrote, is open.** The slice passes
+28 checks and the top 29, `levels` included; the b0 slice 29 and the b0
+top 30, with `frozen` against the a0 layouts. Revision b0 is made from the
+a0 layouts by metal-only changes (6 gates in the slice, 24 at the top; the
+XOR of both levels differs on V1 and above only). **RTL freeze: commit
+70c9e53**, with one change since, named with its reason in its commit
+(7b9fdd8). The figures below come from runs 26 and 27 (flow, constraints
+and RTL as at b161ad3; the layouts match the a0 identities recorded in
+runs/) unless a row names another run; each run is in
+[runs/runs.rst](runs/runs.rst), and this round's record is
 [runs/a0_closure.rst](runs/a0_closure.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup +42.9 ps, hold +10.6 ps (shift: +748.7 ps, +10.6 ps) (sign-off, every mode and corner) | run 26 |
-| flat timing across both levels (own script) | met | between registers: setup +42.7 ps (func, SS), +748.5 ps (shift, SS); hold +9.2 ps (FF, both modes); across the slice boundary +106.2 ps (slice to top), +127.9 ps (top to slice) | `make flat-timing`, run 24 |
+| flat timing across both levels (own script) | met | between registers: setup +42.7 ps (func, SS), +748.5 ps (shift, SS); hold +9.2 ps (FF, both modes); across the slice boundary +106.2 ps (slice to top), +127.9 ps (top to slice) | `make flat-timing`, run 27 |
 | throughput, workload at CTX_LIMIT 16 | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95); the same on b0 | top bench `workload`, run 26 |
 | outlines (locked goals) | slice 20,513 um2, top 238,782 um2 | slice 106.704 x 192.24 um (20,512.8 um2, 53.1% utilization); top 952.992 x 250.56 um | run 26 |
 | channels between slices | at most 12 um | 10.368 um | `make check-top` |
@@ -42,7 +44,7 @@ each run is in [runs/runs.rst](runs/runs.rst), and this round's record is
 | clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 18.2 ps at SS (sign-off clocks check) | run 26 |
 | top clock latency (plan's aim) | near 500 ps at SS | 665.9 ps at the port registers (TT 513.7, FF 427.6); sign-off's clocks check reads a mean of 692.1 ps at SS: open | `make clock-report`, run 26 |
 | b0 request-to-grant slack | at least 150 ps kept in a0 | +263.1 ps in a0, header flags 0.5 um and arbiter spares 7.3 um from the read requests; after b0's change at least +117.2 ps | `make hook-top`, run 23 |
-| b0 changes | at most 30 gates each, metal only | slice 6 cells, top 24; XOR differs on V1 and above only (slice 8 of 32 layers, top 12 of 40) | `make eco-gates xor-slice xor-top`, run 23 |
+| b0 changes | at most 30 gates each, metal only | slice 6 cells, top 24; XOR differs on V1 and above only (slice 8 of 32 layers, top 12 of 40); both b0 levels SIGNOFF PASS with `frozen` | `make eco-gates xor-slice xor-top`, runs 23, 27 |
 | cells | 28,000 per slice and 17,000 at the top first planned; about 34,000 and 29,500 corrected | 33,875 and 29,429 at synthesis; 43,990 and 66,031 routed (plan, cell counts) | `make cell-counts` |
 | bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.5%, 99.1% | run 26 |
 | mutants | 85% of 30, 70% of 20 control | both levels pass (slice 93.3%, control 90%; top 96.7%, 100%) | run 26 |
@@ -68,10 +70,9 @@ latency trials and the DRC draws are in
 
 ## What is open
 
-- Revision b0: the whole sign-off runs of both b0 configurations, and
-  release 1.0 (`make signoff` with `--release`). Run 23's checks on b0
-  (structure, equivalence with the b0 synthesis, slack, routing,
-  electrical, frozen outline and layers at the slice) pass.
+- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of the commit that holds the record of runs 26 and 27 (about
+  five hours with the build and the project's checks) has not run.
 - The top's clock latency at SS is 666 ps at the port registers, above the
   plan's aim of about 500 ps, set by the way from the west edge to the
   eastern slices and by the slices' own trees (plan, clocking).
