@@ -241,6 +241,17 @@ DRC counts the router's markers. Each run's record is beside this file.
      - 0
      - unchanged
      - a0_closure.rst
+   * - 28
+     - both, a0 and b0
+     - release commit 445916a (RTL 7b9fdd8, b0 patch, flow b161ad3)
+     - release run: ``make signoff`` with ``--release`` from a clean checkout, all four configurations to GDS: SIGNOFF PASS at each
+     - +24.9, +42.9, +21.9, +42.9 (slice, top, slice b0, top b0; sign-off)
+     - 0
+     - +9.2, +10.6, +9.2, +10.6 (sign-off)
+     - none
+     - 0
+     - 10,558 (53.1%), 172,748 (73.1%)
+     - release.rst
 
 Function and throughput runs:
 

@@ -12,46 +12,46 @@ termination logic and the registers.
 
 ![Routed top: eight slices over the south logic strip](doc/images/mte_top_routed.png)
 
-**Status: revisions a0 and b0 are signed off at both levels: all four
-configurations give SIGNOFF PASS from one clean checkout against the
-specification's lock (a0 in run 26, `make signoff` from a clean clone of
-311aeeb; b0 in run 27, the same clone and build at 6354a44, after the
-target was made to build the b0 sources). Release 1.0, the `--release`
-run against the record that these runs wrote, is open.** The slice passes
-28 checks and the top 29, `levels` included; the b0 slice 29 and the b0
-top 30, with `frozen` against the a0 layouts. Revision b0 is made from the
-a0 layouts by metal-only changes (6 gates in the slice, 24 at the top; the
-XOR of both levels differs on V1 and above only). **RTL freeze: commit
-70c9e53**, with one change since, named with its reason in its commit
-(7b9fdd8). The figures below come from runs 26 and 27 (flow, constraints
-and RTL as at b161ad3; the layouts match the a0 identities recorded in
-runs/) unless a row names another run; each run is in
-[runs/runs.rst](runs/runs.rst), and this round's record is
+**Status: release 1.0 is commit 445916a. In run 28, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit built both
+levels of a0 to GDS, made b0 from them by its metal-only changes, and gave
+SIGNOFF PASS with `--release` on all four configurations against the
+specification's lock and the recorded figures: the slice 29 checks, the top
+30 (`levels` included), the b0 slice 30 and the b0 top 31 (`frozen`
+against the a0 layouts); the project's own checks passed on the same
+build.** Revision b0 is made from the a0 layouts by metal-only changes (6
+gates in the slice, 24 at the top; the XOR of both levels differs on V1
+and above only). **RTL freeze: commit 70c9e53**, with one change since,
+named with its reason in its commit (7b9fdd8). The figures below come from
+run 28 (flow, constraints and RTL as at 445916a; the layouts match the a0
+identities recorded in runs/) unless a row names another run; each run is
+in [runs/runs.rst](runs/runs.rst), the release run's record is
+[runs/release.rst](runs/release.rst), and the closure of a0 is in
 [runs/a0_closure.rst](runs/a0_closure.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup +42.9 ps, hold +10.6 ps (shift: +748.7 ps, +10.6 ps) (sign-off, every mode and corner) | run 26 |
-| flat timing across both levels (own script) | met | between registers: setup +42.7 ps (func, SS), +748.5 ps (shift, SS); hold +9.2 ps (FF, both modes); across the slice boundary +106.2 ps (slice to top), +127.9 ps (top to slice) | `make flat-timing`, run 27 |
-| throughput, workload at CTX_LIMIT 16 | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95); the same on b0 | top bench `workload`, run 26 |
-| outlines (locked goals) | slice 20,513 um2, top 238,782 um2 | slice 106.704 x 192.24 um (20,512.8 um2, 53.1% utilization); top 952.992 x 250.56 um | run 26 |
+| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup +42.9 ps, hold +10.6 ps (shift: +748.7 ps, +10.6 ps) (sign-off, every mode and corner) | run 28 |
+| flat timing across both levels (own script) | met | between registers: setup +42.7 ps (func, SS), +748.5 ps (shift, SS); hold +9.2 ps (FF, both modes); across the slice boundary +106.2 ps (slice to top), +127.9 ps (top to slice) | `make flat-timing`, run 28 |
+| throughput, workload at CTX_LIMIT 16 | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95); the same on b0 | top bench `workload`, run 28 |
+| outlines (locked goals) | slice 20,513 um2, top 238,782 um2 | slice 106.704 x 192.24 um (20,512.8 um2, 53.1% utilization); top 952.992 x 250.56 um | run 28 |
 | channels between slices | at most 12 um | 10.368 um | `make check-top` |
 | south pin order | frozen order of the integration notes | 894 pins in order | `make pin-order` |
-| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | run 26 |
+| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels | run 28 |
 | SLVT share | at most 32% of cells | slice 6.3%, top 11.0% (routed) | `make vt-share` |
 | spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.5%, 21.0 um | `make check` |
-| static IR drop | 1.0% slice, 1.9% top | slice 0.18%; top 0.94% VDD, 1.29% VSS with the slices' currents | run 26 |
-| clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 18.2 ps at SS (sign-off clocks check) | run 26 |
-| top clock latency (plan's aim) | near 500 ps at SS | 665.9 ps at the port registers (TT 513.7, FF 427.6); sign-off's clocks check reads a mean of 692.1 ps at SS: open | `make clock-report`, run 26 |
+| static IR drop | 1.0% slice, 1.9% top | slice 0.18%; top 0.94% VDD, 1.29% VSS with the slices' currents | run 28 |
+| clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 18.2 ps at SS (sign-off clocks check) | run 28 |
+| top clock latency (plan's aim) | near 500 ps at SS | 665.9 ps at the port registers (TT 513.7, FF 427.6); sign-off's clocks check reads a mean of 692.1 ps at SS: open | `make clock-report`, run 28 |
 | b0 request-to-grant slack | at least 150 ps kept in a0 | +263.1 ps in a0, header flags 0.5 um and arbiter spares 7.3 um from the read requests; after b0's change at least +117.2 ps | `make hook-top`, run 23 |
-| b0 changes | at most 30 gates each, metal only | slice 6 cells, top 24; XOR differs on V1 and above only (slice 8 of 32 layers, top 12 of 40); both b0 levels SIGNOFF PASS with `frozen` | `make eco-gates xor-slice xor-top`, runs 23, 27 |
+| b0 changes | at most 30 gates each, metal only | slice 6 cells, top 24; XOR differs on V1 and above only (slice 8 of 32 layers, top 12 of 40); both b0 levels SIGNOFF PASS with `frozen` | `make eco-gates xor-slice xor-top`, runs 23, 28 |
 | cells | 28,000 per slice and 17,000 at the top first planned; about 34,000 and 29,500 corrected | 33,875 and 29,429 at synthesis; 43,990 and 66,031 routed (plan, cell counts) | `make cell-counts` |
-| bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.5%, 99.1% | run 26 |
-| mutants | 85% of 30, 70% of 20 control | both levels pass (slice 93.3%, control 90%; top 96.7%, 100%) | run 26 |
+| bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.5%, 99.1% | run 28 |
+| mutants | 85% of 30, 70% of 20 control | both levels pass (slice 93.3%, control 90%; top 96.7%, 100%) | run 28 |
 | scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists of a0 and of b0 | `make scan-flush`, `make b0-checks` |
 | no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists of a0 and b0 | `make xcheck`, `make b0-checks` |
 | CI from a clean checkout | aim of 20 minutes | 1,125 s on the CI machine | `.ci/run` at 69bd278 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on the command's draw and a second (seed 21), 500 of 2,496 windows each, 714 distinct | runs 20, 25, 26 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on the command's draw and a second (seed 21), 500 of 2,496 windows each, 714 distinct | runs 20, 25, 28 |
 
 The top's first sign-off run (run 17) failed gate-level simulation,
 crossings, electrical, three shift-mode timing items and static drop. The
@@ -70,15 +70,14 @@ latency trials and the DRC draws are in
 
 ## What is open
 
-- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout of the commit that holds the record of runs 26 and 27 (about
-  five hours with the build and the project's checks) has not run.
 - The top's clock latency at SS is 666 ps at the port registers, above the
   plan's aim of about 500 ps, set by the way from the west edge to the
   eastern slices and by the slices' own trees (plan, clocking).
 - The project's own equivalence step proves the routed a0 netlists of
   both levels (`make equivalence-routed`), but gives no answer on the b0
-  netlists; those rest on sign-off's equivalence check.
+  netlists, also with a budget of 2,400 s, with a0's synthesis stages as
+  hints, or compared after the reset (runs/release.rst); those rest on
+  sign-off's equivalence check, which proves both.
 - Cells: the slices are 21% over the first estimate with NUM_CTX at its
   lowest legal value (16), the top 73% (plan, cell counts).
 
