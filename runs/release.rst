@@ -88,3 +88,7 @@ relate them to the b0 reference. The b0 netlists therefore rest on
 sign-off's ``equiv`` check, which proves each level's b0 netlist equal to
 its b0 synthesis, and its ``rtl`` check, which matches the netlist against
 the b0 RTL (a full proof in the slice; at the top all but 4 of 36,647 compare points, and those four, ``u_regs.dropped_sum[2]`` and three more, over 20,000 random cycles).
+
+``release_signoff.txt`` holds the check lines, figures and verdict of the
+four runs, taken from the run's log with
+``grep -E '^(signoff 1\.|PASS  |N/A   |FAIL  |figures:|SIGNOFF )'``.
