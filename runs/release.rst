@@ -50,7 +50,8 @@ that touch them are estimates.
 
 The project's own checks on the same build (``final-checks``, run beside
 the sign-off runs once the layouts were built; flat timing once the top's
-run had written its netlist and parasitics) all pass: target checks (utilization 53.1% and 73.1%), respin hook,
+run had written its netlist and parasitics, and again by the target after
+the four runs, where ``make signoff`` ended with exit status 0) all pass: target checks (utilization 53.1% and 73.1%), respin hook,
 SLVT share (6.3% and 11.0%), 894 south pins in order, four-state reset check
 of RTL and routed netlists of a0 and b0, clock report, flat timing (+42.7 ps
 setup func SS, +748.5 ps shift, +9.2 ps hold FF between registers), scan
