@@ -2,6 +2,7 @@
   "top": "mte_top",
   "files": [
     "rtl/common/mte_clk_gate.sv",
+    "rtl/common/mte_rst_async.sv",
     "rtl/common/mte_rst_sync.sv",
     "rtl/common/mte_sram_128x64.sv",
     "rtl/common/mte_sram_256x128.sv",

@@ -2,6 +2,7 @@
   "top": "mte_top",
   "files": [
     "build/b0/src/rtl/common/mte_clk_gate.sv",
+    "build/b0/src/rtl/common/mte_rst_async.sv",
     "build/b0/src/rtl/common/mte_rst_sync.sv",
     "build/b0/src/rtl/common/mte_sram_128x64.sv",
     "build/b0/src/rtl/common/mte_sram_256x128.sv",

@@ -76,22 +76,22 @@ reason = "SLVERR and DECERR both set bit 1 of a response, which alone marks an e
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.apb_request", "u_regs.apb_ack", "u_regs.irq_level"]
-reason = "the APB request into clk, and its acknowledge and the interrupt level into pclk, each through a two-flop synchronizer (mte_sync)"
+from = ["u_apb.apb_request", "u_regs.apb_ack", "u_regs.irq_level", "u_apb.u_core_flag.assert_stage"]
+reason = "the APB request into clk, its acknowledge and the interrupt level into pclk, and the APB side's core-reset flag into clk, each through a two-flop synchronizer (mte_sync)"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_rst_apb.release_stage"]
+to = ["u_rst_apb.release_stage", "u_rst_apb_clear.release_stage"]
 modes = ["func"]
-reason = "the APB reset clears its synchronizer at once and is released through two flops"
+reason = "presetn clears the release flops of the APB side's two reset synchronizers at once: through one (mte_rst_async) it clears the APB completer's state, request and reply at once, through the other (mte_rst_sync) its synchronizers two pclk edges later; both release through two flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core.release_stage", "u_apb.u_core_flag.release_stage"]
 modes = ["func"]
-reason = "the core reset clears its synchronizer and the APB side's core-reset flag at once; both release through two flops"
+reason = "rst_n clears the release flops of the core's synchronizer and of the APB side's core-reset flag at once; the core's registers see the reset two clk edges later and the flag falls two pclk edges later, and the core takes an APB request only after it has seen the flag fall and rise again since its own reset; both release through two flops"
 
 [[crossing]]
 scheme = "qualified"

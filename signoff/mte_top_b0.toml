@@ -74,22 +74,22 @@ reason = "SLVERR and DECERR both set bit 1 of a response, which alone marks an e
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.apb_request", "u_regs.apb_ack", "u_regs.irq_level"]
-reason = "the APB request into clk, and its acknowledge and the interrupt level into pclk, each through a two-flop synchronizer (mte_sync)"
+from = ["u_apb.apb_request", "u_regs.apb_ack", "u_regs.irq_level", "u_apb.u_core_flag.assert_stage"]
+reason = "the APB request into clk, its acknowledge and the interrupt level into pclk, and the APB side's core-reset flag into clk, each through a two-flop synchronizer (mte_sync)"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_rst_apb.release_stage"]
+to = ["u_rst_apb.release_stage", "u_rst_apb_clear.release_stage"]
 modes = ["func"]
-reason = "the APB reset clears its synchronizer at once and is released through two flops"
+reason = "presetn clears the release flops of the APB side's two reset synchronizers at once: through one (mte_rst_async) it clears the APB completer's state, request and reply at once, through the other (mte_rst_sync) its synchronizers two pclk edges later; both release through two flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core.release_stage", "u_apb.u_core_flag.release_stage"]
 modes = ["func"]
-reason = "the core reset clears its synchronizer and the APB side's core-reset flag at once; both release through two flops"
+reason = "rst_n clears the release flops of the core's synchronizer and of the APB side's core-reset flag at once; the core's registers see the reset two clk edges later and the flag falls two pclk edges later, and the core takes an APB request only after it has seen the flag fall and rise again since its own reset; both release through two flops"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,14 +114,14 @@ keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", 
 layers = ["V0", "M1"]
 # The nets that the change rewires reach the spare cells' M1 pins through V1
 # vias, which the check counts on M1; their M1 shapes are a0's.
-except = ["u_arb.u_hook.hdr_hold_0", "spare_arbiter_east_low", "_10593_", "_10997_",
-          "u_arb.u_hook.read_request_n_0", "_00169_", "u_arb.u_hook.hdr_hold_1",
+except = ["u_arb.u_hook.hdr_hold_0", "spare_arbiter_east_low", "_10593_", "_10999_",
+          "u_arb.u_hook.read_request_n_0", "u_arb.u_hook.hdr_hold_1",
           "spare_arbiter_west_low", "_10594_", "u_arb.u_hook.read_request_n_1", "_00170_",
           "u_arb.u_hook.hdr_hold_2", "_10595_", "u_arb.u_hook.read_request_n_2", "_00171_",
           "u_arb.u_hook.hdr_hold_3", "_10596_", "u_arb.u_hook.read_request_n_3", "_00172_",
-          "u_arb.u_hook.hdr_hold_4", "_10597_", "u_arb.u_hook.read_request_n_4",
-          "u_arb.u_hook.hdr_hold_5", "_10598_", "u_arb.u_hook.read_request_n_5", "_00174_",
-          "u_arb.u_hook.hdr_hold_6", "_10599_", "u_arb.u_hook.read_request_n_6", "_00175_",
+          "u_arb.u_hook.hdr_hold_4", "_10597_", "u_arb.u_hook.read_request_n_4", "_00173_",
+          "u_arb.u_hook.hdr_hold_5", "u_arb.u_hook.read_request_n_5", "_00174_",
+          "u_arb.u_hook.hdr_hold_6", "_10599_", "u_arb.u_hook.read_request_n_6",
           "u_arb.u_hook.hdr_hold_7", "_10600_", "u_arb.u_hook.read_request_n_7", "_00176_"]
 reason = "revision b0 is a metal-only respin of a0: an XOR of the two GDS may differ only in V1 and above; the listed nets are those that the change rewires, whose V1 vias to the cells' M1 pins are new or cut, while M1 itself stays as in a0 (GDS XOR)"
 

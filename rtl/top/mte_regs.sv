@@ -13,6 +13,7 @@ module mte_regs (
   output logic [31:0]     apb_rdata,
   output logic            apb_error,
   output logic            irq_level,
+  input  logic            apb_core_ready, // the APB side's core-reset flag, on pclk
   // run control
   output logic            run_start,      // first cycle of a run
   output logic            run_active,     // a run is marking or draining
@@ -102,10 +103,28 @@ module mte_regs (
     .q     (request_synced)
   );
 
-  // After a core reset the request must be seen low once, so that a request
-  // raised before the reset is never executed. The synchronizer itself
-  // leaves reset at 0, so its output counts only from the second cycle.
+  // After a core reset a request is taken only once the APB side's
+  // core-reset flag has been seen to fall and to rise again, and then the
+  // request low. The flag falls two pclk edges after rst_n falls, so a short
+  // core reset can end here before the APB side knows of it; until the flag
+  // has fallen, the APB side may still take an access that it will refuse
+  // when the flag falls, and this side must not perform it. The APB side
+  // raises no request while the flag is down, and the flag rises at least
+  // one pclk cycle before the first request after it. A fall of the flag
+  // also disarms. Both synchronizers leave reset at 0, so their outputs
+  // count only from the second cycle.
   logic [1:0] sync_settle;
+  logic       ready_synced;
+  logic       ready_dropped;
+
+  mte_sync #(
+    .WIDTH (1)
+  ) u_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_core_ready),
+    .q     (ready_synced)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -116,8 +135,17 @@ module mte_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n)
+      ready_dropped <= 1'b0;
+    else if (sync_settle[1] && !ready_synced)
+      ready_dropped <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       armed <= 1'b0;
-    else if (sync_settle[1] && !request_synced)
+    else if (sync_settle[1] && !ready_synced)
+      armed <= 1'b0;
+    else if (sync_settle[1] && ready_dropped && !request_synced)
       armed <= 1'b1;
   end
 

@@ -75,6 +75,17 @@ module mte_top (
     .rst_sync_n  (apb_rst_n)
   );
 
+  // The APB completer's state is cleared at once by presetn, so that no
+  // access taken after presetn rises can meet a late reset.
+  logic apb_clear_n;
+
+  mte_rst_async u_rst_apb_clear (
+    .clk         (pclk),
+    .rst_async_n (presetn),
+    .test_mode   (test_mode),
+    .rst_clear_n (apb_clear_n)
+  );
+
   // ===== SLICE PORTS =====
   logic            cfg_we;
   logic [3:0]      cfg_addr;
@@ -148,6 +159,7 @@ module mte_top (
   logic            apb_ack;
   logic [31:0]     apb_rdata;
   logic            apb_error;
+  logic            apb_core_ready;
   logic            irq_level;
   logic            run_start;
   logic            run_active;
@@ -190,6 +202,7 @@ module mte_top (
   mte_apb u_apb (
     .pclk         (pclk),
     .prst_n       (apb_rst_n),
+    .prst_clear_n (apb_clear_n),
     .core_reset_n (rst_n),
     .test_mode    (test_mode),
     .psel         (psel),
@@ -210,7 +223,8 @@ module mte_top (
     .apb_ack      (apb_ack),
     .apb_rdata    (apb_rdata),
     .apb_error    (apb_error),
-    .irq_level    (irq_level)
+    .irq_level    (irq_level),
+    .core_ready   (apb_core_ready)
   );
 
   mte_regs u_regs (
@@ -226,6 +240,7 @@ module mte_top (
     .apb_rdata      (apb_rdata),
     .apb_error      (apb_error),
     .irq_level      (irq_level),
+    .apb_core_ready (apb_core_ready),
     .run_start      (run_start),
     .run_active     (run_active),
     .marking_open   (marking_open),
