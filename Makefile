@@ -242,8 +242,8 @@ SIGNOFF_JOBS ?= 8
 # The parts run side by side on the CI machine's 15 cores. The top's
 # function checks take longest (their mutants), so they get 10 cores. The
 # other parts queue on the remaining 5: the flow (which the reset X check
-# and the early sign-offs need), the two early sign-offs together, then the
-# slice's function checks. The queue goes on past a failed part, and the
+# and the early sign-offs need), the reset X check, the top bench's own
+# runs, the two early sign-offs together, then the slice's function checks. The queue goes on past a failed part, and the
 # target fails if any part failed.
 CI_LOG := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -276,6 +276,7 @@ ci-queue:
 	@status=0; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	$(MAKE) --no-print-directory ci-xcheck || status=1; \
+	$(MAKE) --no-print-directory ci-bench-own || status=1; \
 	$(MAKE) --no-print-directory ci-early-slice & slice=$$!; \
 	$(MAKE) --no-print-directory ci-early-top & top=$$!; \
 	wait $$slice || status=1; \
@@ -299,6 +300,10 @@ ci-flow:
 ci-xcheck:
 	@$(call ci_part,xcheck,$(MAKE) --no-print-directory xcheck)
 
+# The top bench's own runs on both revisions (mk/bench.mk)
+ci-bench-own:
+	@$(call ci_part,bench-own,$(MAKE) --no-print-directory bench-own)
+
 ci-early-slice:
 	@$(call ci_part,early-slice,signoff run signoff/mte_slice.toml --early $(BUILD)/slice/3_4_placed.def \
 	  -j $(CI_EARLY_SLICE_JOBS) --out $(BUILD)/signoff/ci_slice_early)
@@ -307,7 +312,7 @@ ci-early-top:
 	@$(call ci_part,early-top,signoff run signoff/mte_top.toml --early $(BUILD)/top/3_4_placed.def -D views=early \
 	  -j $(CI_EARLY_TOP_JOBS) --out $(BUILD)/signoff/ci_top_early)
 
-.PHONY: ci ci-queue ci-function-top ci-function-slice ci-flow ci-xcheck ci-early-slice ci-early-top
+.PHONY: ci ci-queue ci-function-top ci-function-slice ci-flow ci-xcheck ci-bench-own ci-early-slice ci-early-top
 
 # Respin hook of the top: the kept flops and their setup slack
 hook-top: $(BUILD)/top/$(LAYOUT_STAGE).odb

@@ -140,9 +140,20 @@ module mte_top_tb;
   logic        quiet = 1'b0;
   logic        barrier_closed = 1'b0;
 
+  // rst_n as the clk-domain models sample it: a pulse that starts and ends
+  // between two clk edges reads low at the next edge, as the design's reset
+  // synchronizer catches it by its asynchronous clear. A longer pulse reads
+  // as rst_n itself.
+  logic        rst_n_fell = 1'b0;
+  logic        model_rst_n;
+
+  always @(negedge rst_n) rst_n_fell = 1'b1;
+  always @(posedge clk) rst_n_fell <= 1'b0;
+  assign model_rst_n = rst_n && !rst_n_fell;
+
   mte_top_tb_memory memory (
     .clk,
-    .rst_n,
+    .rst_n   (model_rst_n),
     .arvalid (m_axi_arvalid),
     .arready (m_axi_arready),
     .arid    (m_axi_arid),
@@ -171,7 +182,7 @@ module mte_top_tb;
 
   mte_top_tb_axi_checker axi_check (
     .clk,
-    .rst_n,
+    .rst_n       (model_rst_n),
     .arvalid     (m_axi_arvalid),
     .arready     (m_axi_arready),
     .arid        (m_axi_arid),
@@ -941,6 +952,305 @@ module mte_top_tb;
     run_case("resets");
   endtask
 
+  // APB accesses cut by a short reset pulse, one domain at a time.
+  // rst_n: pulses from below one clk period to three pclk periods fall at a
+  // sweep of points from the setup phase of a ROOT_COUNT write, or of a START
+  // on the reset configuration, on. An access that gets PSLVERR has no
+  // effect; one that gets OKAY is in effect or cleared by the reset, whole.
+  // presetn: pulses shorter than one pclk period fall at a sweep of points of
+  // a ROOT_COUNT write, the requester resetting with presetn; the accesses
+  // made from the first pclk cycle after the release are performed and
+  // answered as themselves. Every violation is listed and the test fails at
+  // its end if there was one; +apb_part=rst or +apb_part=preset runs one sweep.
+  int    apb_resets_violations = 0;
+  string apb_resets_first = "";
+
+  function automatic void apb_resets_violation(string what);
+    apb_resets_violations++;
+    if (apb_resets_first == "") apb_resets_first = what;
+    $display("apb_resets violation: %s (at %0t)", what, $time);
+  endfunction
+
+  function automatic string apb_response(bit error);
+    string name;
+    if (error) name = "PSLVERR";
+    else name = "OKAY";
+    return name;
+  endfunction
+
+  // A delay given in ps, built from constant steps as the clock is
+  task automatic pause_ps(input int ps);
+    repeat (ps / 1000) #1.0;
+    repeat ((ps % 1000) / 100) #0.1;
+    repeat ((ps % 100) / 10) #0.01;
+    repeat (ps % 10) #0.001;
+  endtask
+
+  task automatic test_apb_resets();
+    int          rst_widths_ps [7] = '{150, 400, 700, 3030, 6070, 12110, 30130};
+    int          preset_widths_ps [5] = '{150, 1020, 3040, 5060, 9080};
+    string       part;
+    string       where;
+    int          offset_ps;
+    logic [31:0] data;
+    logic [31:0] root;
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    logic [31:0] known;
+    bit          error;
+    bit          read_error;
+    bit          cut;
+    int          point;
+    int          rst_violations;
+    // rst_n outcomes: ROOT_COUNT write, then START
+    int          write_refused;
+    int          write_refused_in_effect;
+    int          write_done;
+    int          write_cleared;
+    int          write_other;
+    int          start_refused;
+    int          start_refused_run;
+    int          start_run;
+    int          start_none;
+    int          start_other;
+    // presetn outcomes
+    int          cut_completed;
+    int          cut_abandoned;
+    int          cut_found_done;
+    int          cut_found_not_done;
+    int          after_right;
+    bit          right;
+
+    if (!$value$plusargs("apb_part=%s", part)) part = "all";
+    if (part != "all" && part != "rst" && part != "preset")
+      bench_fail($sformatf("+apb_part=%s: expected rst, preset or all", part));
+    watchdog_cycles = 800000;
+    axi_check.new_run();
+    quiet = 1'b1;
+    barrier_closed = 1'b1;
+    irq_must_be_low = 1;
+
+    // rst_n: the pulse falls 0.1 to 29 ns after the setup phase of the cut
+    // access begins; the outcome is read 10 pclk cycles after both have
+    // ended. A run that a START may leave behind has ROOT_COUNT 0 and DRAIN,
+    // so it ends with DONE at once and reads nothing
+    point = 0;
+    write_refused = 0;
+    write_refused_in_effect = 0;
+    write_done = 0;
+    write_cleared = 0;
+    write_other = 0;
+    start_refused = 0;
+    start_refused_run = 0;
+    start_run = 0;
+    start_none = 0;
+    start_other = 0;
+    if (part != "preset") begin
+      foreach (rst_widths_ps[w]) begin
+        // pclk edges fall on ps counts ending in 5 and clk edges on multiples
+        // of 500 ps: the pulse edges, ending in 2, meet neither
+        for (int k = 0; k < 22; k++) begin
+          offset_ps = 137 + 1370 * k;
+          for (int kind = 0; kind < 2; kind++) begin
+            point++;
+            apb.expect_value(STATUS, 32'h0, "STATUS before an rst_n pulse");
+            if (kind == 0) begin
+              old_value = 32'h0000_01D7 + (32'(point) << 12);
+              value = 32'h0000_3453 + (32'(point) << 16);
+              apb.write(ROOT_COUNT, old_value);
+              apb.expect_value(ROOT_COUNT, old_value, "ROOT_COUNT before an rst_n pulse");
+              where = $sformatf("rst_n pulse of %0.3f ns falling %0.3f ns after the setup phase of a write of ROOT_COUNT = 0x%08h over 0x%08h",
+                                rst_widths_ps[w] / 1000.0, offset_ps / 1000.0, value, old_value);
+            end else begin
+              value = CTRL_START | CTRL_DRAIN;
+              apb.write(ROOT_COUNT, 32'h0);
+              where = $sformatf("rst_n pulse of %0.3f ns falling %0.3f ns after the setup phase of a write of CTRL = START | DRAIN",
+                                rst_widths_ps[w] / 1000.0, offset_ps / 1000.0);
+              barrier_closed = 1'b0;
+            end
+            // the crossing idle when the setup phase begins
+            repeat (3) @(posedge pclk);
+            fork
+              apb.access(1'b1, (kind == 0) ? ROOT_COUNT : CTRL, value, 4'hF, data, error);
+              begin
+                @(posedge pclk);
+                pause_ps(offset_ps);
+                rst_n = 1'b0;
+                pause_ps(rst_widths_ps[w]);
+                rst_n = 1'b1;
+              end
+            join
+            repeat (10) @(posedge pclk);
+            apb.read(ROOT_COUNT, root, EITHER);
+            read_error = apb.last_error;
+            apb.read(CTRL, ctrl, EITHER);
+            read_error |= apb.last_error;
+            apb.read(STATUS, status, EITHER);
+            read_error |= apb.last_error;
+            for (int polls = 0; !read_error && (status & STATUS_BUSY) != 0 && polls < 100; polls++) begin
+              apb.read(STATUS, status, EITHER);
+              read_error |= apb.last_error;
+            end
+            barrier_closed = 1'b1;
+            if (read_error) begin
+              apb_resets_violation($sformatf("%s: a read 10 pclk cycles after the pulse got PSLVERR", where));
+              repeat (50) @(posedge pclk);
+              apb.read(STATUS, status);
+            end else if (kind == 0) begin
+              if (error && root == 32'h0) begin
+                write_refused++;
+              end else if (error && root == value) begin
+                write_refused_in_effect++;
+                apb_resets_violation($sformatf("%s: PSLVERR, yet ROOT_COUNT reads the written value 0x%08h, not its reset value 0",
+                                               where, root));
+              end else if (!error && root == value) begin
+                write_done++;
+              end else if (!error && root == 32'h0) begin
+                write_cleared++;
+              end else begin
+                write_other++;
+                apb_resets_violation($sformatf("%s: %s, ROOT_COUNT reads 0x%08h, neither the written value nor 0",
+                                               where, apb_response(error), root));
+              end
+              if (ctrl != 32'h0 || status != 32'h0)
+                apb_resets_violation($sformatf("%s: CTRL 0x%02h STATUS 0x%03h after the pulse, expected 0 and 0",
+                                               where, ctrl, status));
+            end else begin
+              if (error && ctrl == 32'h0 && status == 32'h0) begin
+                start_refused++;
+              end else if (error) begin
+                start_refused_run++;
+                apb_resets_violation($sformatf("%s: PSLVERR, yet CTRL reads 0x%02h and STATUS 0x%03h after the pulse, expected 0 and 0",
+                                               where, ctrl, status));
+              end else if (ctrl == CTRL_DRAIN && status == STATUS_DONE) begin
+                start_run++;
+              end else if (ctrl == 32'h0 && status == 32'h0) begin
+                start_none++;
+              end else begin
+                start_other++;
+                apb_resets_violation($sformatf("%s: OKAY, CTRL 0x%02h STATUS 0x%03h after the pulse: neither a run to DONE (0x02, 0x002) nor none (0, 0)",
+                                               where, ctrl, status));
+              end
+              if (root != 32'h0)
+                apb_resets_violation($sformatf("%s: ROOT_COUNT 0x%08h after the pulse, expected 0", where, root));
+            end
+            if ((status & STATUS_DONE) != 0) begin
+              apb.write(STATUS, STATUS_DONE);
+              apb.read(STATUS, status);
+            end
+          end
+        end
+      end
+      $display("APB RESETS rst_n: %0d points; ROOT_COUNT write: PSLVERR %0d (reset value), PSLVERR %0d (written value), OKAY %0d (written value), OKAY %0d (reset value), other %0d; START: PSLVERR %0d (no run), PSLVERR %0d (run), OKAY %0d (run), OKAY %0d (no run), other %0d; %0d violations",
+               point, write_refused, write_refused_in_effect, write_done, write_cleared, write_other, start_refused,
+               start_refused_run, start_run, start_none, start_other, apb_resets_violations);
+    end
+    rst_violations = apb_resets_violations;
+
+    // presetn: ROOT_COUNT holds a known value; the pulse falls 0.2 to 52 ns
+    // after the setup phase of the cut write, through the wait for the
+    // acknowledge and its release. The first access after the release is
+    // the write of the next value, a read of SPILL_SIZE (written with a known
+    // value before), or a read of ROOT_COUNT (the old or the cut value, the
+    // cut value if the write completed); then the next value is written and
+    // read back
+    point = 0;
+    cut_completed = 0;
+    cut_abandoned = 0;
+    cut_found_done = 0;
+    cut_found_not_done = 0;
+    after_right = 0;
+    if (part != "rst") begin
+      foreach (preset_widths_ps[w]) begin
+        // the pulse edges end in 8 ps and meet no pclk or clk edge
+        for (int k = 0; k < 28; k++) begin
+          offset_ps = 213 + 1930 * k;
+          for (int order = 0; order < 3; order++) begin
+            point++;
+            old_value = 32'h1000_0001 | (32'(point) << 4);
+            value = 32'h2000_0002 | (32'(point) << 4);
+            next_value = 32'h3000_0003 | (32'(point) << 4);
+            known = 32'h0005_0000 | (32'(point) << 4);
+            where = $sformatf("presetn pulse of %0.3f ns falling %0.3f ns after the setup phase of a write of ROOT_COUNT = 0x%08h over 0x%08h",
+                              preset_widths_ps[w] / 1000.0, offset_ps / 1000.0, value, old_value);
+            apb.write(ROOT_COUNT, old_value);
+            if (order == 1) apb.write(SPILL_SIZE, known);
+            apb.expect_value(ROOT_COUNT, old_value, "ROOT_COUNT before a presetn pulse");
+            // the crossing idle when the setup phase begins
+            repeat (3) @(posedge pclk);
+            fork
+              apb.access_cut(1'b1, ROOT_COUNT, value, 4'hF, data, error);
+              begin
+                @(posedge pclk);
+                pause_ps(offset_ps);
+                presetn = 1'b0;
+                pause_ps(preset_widths_ps[w]);
+                presetn = 1'b1;
+              end
+            join
+            cut = apb.abandoned;
+            right = 1;
+            if (cut) begin
+              cut_abandoned++;
+            end else begin
+              cut_completed++;
+              if (error) begin
+                right = 0;
+                apb_resets_violation($sformatf("%s: the write completed before the pulse with PSLVERR", where));
+              end
+            end
+
+            // from the first pclk cycle after presetn rises
+            if (order == 1) begin
+              apb.read(SPILL_SIZE, data, EITHER);
+              if (apb.last_error || data !== known) begin
+                right = 0;
+                apb_resets_violation($sformatf("%s: the first access after it, a read of SPILL_SIZE, got %s with 0x%08h, expected OKAY with 0x%08h",
+                                               where, apb_response(apb.last_error), data, known));
+              end
+            end else if (order == 2) begin
+              apb.read(ROOT_COUNT, data, EITHER);
+              if (!apb.last_error && data === value) begin
+                cut_found_done++;
+              end else if (!apb.last_error && data === old_value && cut) begin
+                cut_found_not_done++;
+              end else begin
+                right = 0;
+                apb_resets_violation($sformatf("%s: the first access after it, a read of ROOT_COUNT, got %s with 0x%08h, expected OKAY with %s",
+                                               where, apb_response(apb.last_error), data,
+                                               cut ? $sformatf("0x%08h or 0x%08h", old_value, value)
+                                                   : $sformatf("0x%08h (the write had completed)", value)));
+              end
+            end
+            apb.write(ROOT_COUNT, next_value, EITHER);
+            if (apb.last_error) begin
+              right = 0;
+              apb_resets_violation($sformatf("%s: the write of ROOT_COUNT = 0x%08h, access %0d after the pulse, got PSLVERR",
+                                             where, next_value, (order == 0) ? 1 : 2));
+            end
+            apb.read(ROOT_COUNT, data, EITHER);
+            if (apb.last_error || data !== next_value) begin
+              right = 0;
+              apb_resets_violation($sformatf("%s: ROOT_COUNT read after the write of 0x%08h got %s with 0x%08h",
+                                             where, next_value, apb_response(apb.last_error), data));
+            end
+            if (right) after_right++;
+          end
+        end
+      end
+      $display("APB RESETS presetn: %0d points; cut write completed %0d, abandoned %0d; ROOT_COUNT read first: cut write done %0d, not done %0d; all accesses right in %0d points; %0d violations",
+               point, cut_completed, cut_abandoned, cut_found_done, cut_found_not_done, after_right,
+               apb_resets_violations - rst_violations);
+    end
+
+    if (apb_resets_violations > 0)
+      bench_fail($sformatf("apb_resets: %0d violations (rst_n %0d, presetn %0d), the first: %s", apb_resets_violations,
+                           rst_violations, apb_resets_violations - rst_violations, apb_resets_first));
+  endtask
+
   task automatic test_spill();
     logic [31:0] data;
     watchdog_cycles = 300000;
@@ -1118,6 +1428,47 @@ module mte_top_tb;
     end
   endtask
 
+  // A sustained workload whose stacks spill to memory: heaps spill_workload_1
+  // to +heaps (4 by default) at CTX_LIMIT 16, DRAIN with START, every read and
+  // write due 200 cycles after its address handshake without jitter (a read
+  // waits longer only while the R channel carries another burst) and no
+  // channel back-pressured. Prints CYCLES over MARKED of each heap, and the
+  // worst of them against the 4.0 cycles per object required; a figure above
+  // 4.0 is reported, the run fails only on the checks of run_case.
+  task automatic test_spill_workload();
+    localparam int HEAPS_GENERATED = 8;
+    int         heaps;
+    real        figure;
+    real        worst;
+    real        sum;
+    logic [7:0] spilled;
+    string      verdict;
+    if (!$value$plusargs("heaps=%d", heaps)) heaps = 4;
+    if (heaps < 1 || heaps > HEAPS_GENERATED)
+      bench_fail($sformatf("+heaps=%0d: tests/cases holds spill_workload_1 to %0d", heaps, HEAPS_GENERATED));
+    watchdog_cycles = 100000 + 100000 * longint'(heaps);
+    memory.read_jitter = 0;
+    memory.write_jitter = 0;
+    memory.arready_percent = 100;
+    memory.awready_percent = 100;
+    memory.wready_percent = 100;
+    worst = 0.0;
+    sum = 0.0;
+    for (int n = 1; n <= heaps; n++) begin
+      run_case($sformatf("spill_workload_%0d", n), 16, 16);
+      figure = real'(read_cycles) / real'(read_marked);
+      sum += figure;
+      if (figure > worst) worst = figure;
+      for (int s = 0; s < 8; s++) spilled[s] = axi_check.spill_writes_by[s] != 0;
+      $display("SPILL WORKLOAD spill_workload_%0d: CYCLES %0d MARKED %0d cycles per object %0.2f spill writes %0d by slices 0x%02h",
+               n, read_cycles, read_marked, figure, axi_check.spill_writes, spilled);
+    end
+    verdict = (worst <= 4.0) ? "met" : "not met";
+    $display("SPILL WORKLOAD %0d heaps: cycles per object mean %0.2f, worst %0.2f; required at most 4.00: %s",
+             heaps, sum / real'(heaps), worst, verdict);
+    $display("FIGURE spill_cycles_per_object %0.2f", worst);
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1131,6 +1482,7 @@ module mte_top_tb;
       "workload_ctx8": test_workload("workload", 8, "cycles_per_object_ctx8");
       "registers":     test_registers();
       "resets":        test_resets();
+      "apb_resets":    test_apb_resets();
       "spill":         test_spill();
       "bank":          test_bank();
       "cache":         run_case("cache");
@@ -1138,6 +1490,7 @@ module mte_top_tb;
       "errors":        test_errors();
       "roots":         run_case("roots");
       "random":        test_random(seed);
+      "spill_workload": test_spill_workload();
       default:         bench_fail($sformatf("unknown test %s", test));
     endcase
     $display("BENCH PASS");

@@ -79,6 +79,73 @@ module mte_top_tb_apb
       bench_fail($sformatf("unknown PSLVERR or PRDATA from 0x%03h", address));
   endtask
 
+  // One APB4 transfer that the requester leaves at the falling edge of
+  // presetn, as it resets with it: psel and penable fall at once, not at the
+  // next pclk edge as in access above, and the task returns then (within
+  // DRIVE_DELAY if presetn falls while it waits to drive), so that the next
+  // access can start in the first pclk cycle after presetn rises. abandoned
+  // is 1 if presetn cut the transfer before it completed; read_data and
+  // error are then 0.
+  int cut_phase = 0;                 // 1: transfer under way, 2: completed, psel still high
+
+  always @(negedge presetn) begin
+    if (cut_phase != 0) begin
+      if (cut_phase == 1) abandoned = 1;
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+  end
+
+  task automatic access_cut(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] read_data, output bit error);
+    int unsigned waited;
+    read_data = 32'h0;
+    error = 1'b0;
+    abandoned = 0;
+    @(posedge pclk);
+    cut_phase = 1;
+    if (!presetn) abandoned = 1;
+    if (!abandoned) #(DRIVE_DELAY);
+    if (!abandoned) begin
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = write;
+      paddr = address;
+      pwdata = write ? data : 32'h0;
+      pstrb = write ? strobe : 4'h0;
+      pprot = 3'b010;
+      accesses++;
+      @(posedge pclk or negedge presetn);
+      if (!presetn) abandoned = 1;
+    end
+    if (!abandoned) #(DRIVE_DELAY);
+    if (!abandoned) penable = 1'b1;
+    waited = 0;
+    while (!abandoned) begin
+      @(posedge pclk or negedge presetn);
+      if (!presetn) abandoned = 1;
+      if (abandoned || pready === 1'b1) break;
+      if (pready !== 1'b0) bench_fail($sformatf("pready unknown in an access to 0x%03h", address));
+      waited++;
+      if (waited > WAIT_LIMIT) bench_fail($sformatf("APB access to 0x%03h never completed", address));
+    end
+    if (!abandoned) begin
+      cut_phase = 2;
+      read_data = prdata;
+      error = pslverr;
+      last_error = error;
+      #(DRIVE_DELAY);
+      psel = 1'b0;
+      penable = 1'b0;
+      if (error === 1'bx || (!write && !error && $isunknown(read_data)))
+        bench_fail($sformatf("unknown PSLVERR or PRDATA from 0x%03h", address));
+    end else begin
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+    cut_phase = 0;
+  endtask
+
   // TRANSFER SERVER
   // Every checked transfer runs in this one process, so that the simulator
   // builds the access code once rather than at each call.

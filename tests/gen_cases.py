@@ -224,6 +224,66 @@ def workload(name, object_count, root_count, seed):
     case.write()
 
 
+# WORKLOAD THAT SPILLS TO MEMORY
+# 12,000 objects of eight types packed from HEAP_BASE up in a 2 MB heap (they
+# take 0.7 to 0.9 MB of it), each with 2, 3 or 4 references (drawn evenly for
+# each object) and the 0 to 9 primitive words of its type, as in the workload
+# above. Each reference goes to an object drawn from the whole heap; 2% of the
+# reference words are unmarkable (null, unaligned, below HEAP_BASE, or at or
+# above HEAP_LIMIT) and dropped. 64 roots to random objects. Every slice's
+# bank marks about 1,400 objects, enough for its stack to pass the memory
+# spill mark (240 SRAM entries) while marking goes on. The types are four
+# apart: each has a type beat of its own and type-layout cache entries that no
+# other type of the case writes, so each slice reads each type beat once
+# (type window). The 2 MB heap has 2,048 bitmap lines, one for each entry of
+# the eight bank caches, so no line is evicted and each is filled once.
+SPILL_WORKLOAD_SEEDS = tuple(range(1, 9))
+SPILL_WORKLOAD_OBJECTS = 12000
+SPILL_WORKLOAD_TYPES = tuple(range(0, 32, 4))
+SPILL_WORKLOAD_REFERENCES = (2, 3, 4, 2, 3, 4, 2, 3)
+SPILL_WORKLOAD_UNMARKABLE = 0.02
+
+
+def spill_workload(name, seed):
+    rng = random.Random(12000 + seed)
+    heap = Heap(0x0001_0000_0000, 2 * MB, 0x0000_3000_0000)
+    references = dict(zip(SPILL_WORKLOAD_TYPES, SPILL_WORKLOAD_REFERENCES))
+    by_count = {count: [kind for kind in SPILL_WORKLOAD_TYPES if references[kind] == count] for count in (2, 3, 4)}
+    kinds = [rng.choice(by_count[rng.choice((2, 3, 4))]) for _ in range(SPILL_WORKLOAD_OBJECTS)]
+    primitives = {kind: rng.randint(0, 9) for kind in SPILL_WORKLOAD_TYPES}
+    for kind in SPILL_WORKLOAD_TYPES:
+        heap.set_type(kind, references[kind], primitives[kind], junk=rng.getrandbits(64))
+
+    addresses = []
+    cursor = heap.base
+    for kind in kinds:
+        addresses.append(cursor + 8 * references[kind])
+        cursor += 8 * (1 + references[kind] + primitives[kind])
+    assert cursor <= heap.limit
+
+    def unmarkable():
+        roll = rng.randrange(4)
+        if roll == 0:
+            return 0
+        if roll == 1:
+            return rng.choice(addresses) + rng.randint(1, 7)
+        if roll == 2:
+            return heap.base - 8 * rng.randint(1, 1024)
+        return heap.limit + 8 * rng.randrange(1024)
+
+    for kind, address in zip(kinds, addresses):
+        targets = [unmarkable() if rng.random() < SPILL_WORKLOAD_UNMARKABLE else rng.choice(addresses)
+                   for _ in range(references[kind])]
+        heap.place(address, kind, targets, header_junk=rng.getrandbits(32))
+
+    case = Case(name, heap, bitmap_base=0x0000_2000_0000, root_base=0x0000_4000_0000,
+                spill_base=0x0000_5000_0000, type_once_low=SPILL_WORKLOAD_TYPES[0],
+                type_once_high=SPILL_WORKLOAD_TYPES[-1] + 1)
+    case.roots = [rng.choice(addresses) for _ in range(64)]
+    check_layout(case)
+    case.write()
+
+
 # RANDOM HEAPS
 def random_heap(seed, index):
     rng = random.Random(1000 * seed + index)
@@ -733,6 +793,8 @@ def main():
         if stale.split(".")[-1] in ("cfg", "img", "exp", "bar"):
             os.remove(os.path.join(CASE_DIR, stale))
     workload("workload", 8192, 64, 8192)
+    for seed in SPILL_WORKLOAD_SEEDS:
+        spill_workload("spill_workload_%d" % seed, seed)
     for seed in RANDOM_SEEDS:
         for index in range(RANDOM_CASES_PER_SEED):
             random_heap(seed, index)
