@@ -204,10 +204,21 @@ Second review
    * - R2-6
      - An asynchronous reset assertion changes a reset synchronizer's
        output inside the setup window of the functional flops, so a
-       crossing write lands partly.
+       crossing write lands partly. Where one side of the APB crossing must
+       learn of a reset at once, a synchronously asserted output comes two
+       edges late: a core reset shorter than two ``pclk`` periods is over
+       before the APB side's core-reset flag falls, so the core performs an
+       access that then gets PSLVERR; a short ``presetn`` leaves the
+       completer waiting, so the reply of the cut access completes the
+       requester's next transfer.
      - medium
-     - Each reset synchronizer's output passes two plain flops, so
-       assertion is synchronous too.
+     - The synchronizers of the registers that reset synchronously pass
+       two plain flops, so their assertion is synchronous too. The APB
+       completer's state, request and reply have asynchronous clears from
+       ``presetn`` (``mte_rst_async``), released on a ``pclk`` edge; after a
+       core reset the core performs a request only after it has seen the
+       APB side's core-reset flag fall and rise again.
      - top bench ``resets`` (``presetn`` during a write in 12 phases: the
-       register holds the old or the new value)
+       register holds the old or the new value); top bench ``apb_resets``
+       (``rst_n`` and ``presetn`` pulses swept over an access)
      - passes

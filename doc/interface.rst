@@ -40,7 +40,11 @@ type entry         64-bit word at TYPE_BASE + 8*type: bits 15:0 are the
                    of primitive words; other bits are ignored
 root list          ROOT_COUNT 64-bit words from ROOT_BASE
 spill area         slice *s* uses SPILL_SIZE bytes from
-                   SPILL_BASE + s*SPILL_SIZE, 16 bytes per two entries
+                   SPILL_BASE + s*SPILL_SIZE, 16 bytes per two entries.
+                   How deep a stack grows depends on the order in which
+                   reads return; since each object is pushed at most
+                   once, 8 bytes for every object that the slice can
+                   mark always suffice
 =================  ====================================================
 
 An object is marked when its bit goes from 0 to 1. Only then are its
@@ -49,7 +53,9 @@ reachable from the roots and the barrier feed ends marked exactly once and
 no other bit is written to 1. Reference words of an object are read with the
 layout above whether or not they lie inside the heap bounds. A reference to
 an address that holds no object header is the caller's fault and gives
-unspecified marks, never a hang.
+unspecified marks, never a hang. Each object's reference words are read
+once, after its bit is set; a reference stored into an object after that is
+marked only if software sends it on the barrier feed.
 
 Top-level ports (``mte_top``)
 -----------------------------
@@ -62,7 +68,8 @@ port            dir   width  description
 clk             in    1      core clock, 1.0 GHz
 rst_n           in    1      core-domain reset, active low, asynchronous;
                              also resets the mesh stop's side of the AXI
-                             and barrier ports
+                             and barrier ports; low for at least three
+                             ``clk`` cycles (see "Resets")
 pclk            in    1      APB clock, 100 MHz, asynchronous to ``clk``
 presetn         in    1      APB-domain reset, active low, asynchronous
 scan_en         in    1      scan shift enable
@@ -90,7 +97,9 @@ prdata          out   32
 pready          out   1      low while the access crosses to ``clk``
 pslverr         out   1      see "Errors and refusals"
 irq             out   1      level, on ``pclk``: CTRL.IRQ_EN and
-                             (STATUS.DONE or STATUS.ERROR)
+                             (STATUS.DONE or STATUS.ERROR); follows IRQ_EN,
+                             DONE and ERROR one ``clk`` cycle and two
+                             ``pclk`` edges later
 ==============  ====  =====  ===============================================
 
 AXI4 manager on ``clk`` (south edge). Data is 256 bits, addresses 48 bits,
@@ -161,8 +170,9 @@ Registers
 ---------
 
 Byte addresses on ``paddr``. Unlisted addresses read 0 and ignore writes
-without error. 48-bit addresses are split into a low word (bits 31:0) and a
-high word (bits 47:32 in bits 15:0). Reset values are 0 except CTX_LIMIT.
+without error. Bits outside a register's fields read 0 and ignore writes.
+48-bit addresses are split into a low word (bits 31:0) and a high word
+(bits 47:32 in bits 15:0). Reset values are 0 except CTX_LIMIT.
 
 ======  ==============  ====  ===================================================
 offset  name            type  fields
@@ -170,7 +180,8 @@ offset  name            type  fields
 0x000   CTRL            RW    [0] START (write 1 starts a run, reads 0);
                               [1] DRAIN (the mutators have stopped: the run may
                               end once no work is left);
-                              [2] ABORT (write 1 stops a run, reads 0);
+                              [2] ABORT (write 1 stops a run, reads 0;
+                              with no run it has no effect);
                               [3] IRQ_EN
 0x004   STATUS          RO,   [0] BUSY; [1] DONE (W1C); [2] ERROR (W1C);
                         W1C   [3] SPILL_ACTIVE (some slice is spilling its stack
@@ -178,7 +189,8 @@ offset  name            type  fields
                               has spilled to memory since START; reads 0 in
                               revision a0);
                               [8] read error response; [9] write error
-                              response; [10] spill area overflow
+                              response; [10] spill area overflow; [10:8]
+                              are read-only, and only START clears them
 0x010   HEAP_BASE_LO    RW    bits 31:13 (12:0 read 0)
 0x014   HEAP_BASE_HI    RW    bits 47:32
 0x018   HEAP_LIMIT_LO   RW    bits 31:13
@@ -189,19 +201,20 @@ offset  name            type  fields
 0x02C   TYPE_BASE_HI    RW    bits 47:32
 0x030   ROOT_BASE_LO    RW    bits 31:5
 0x034   ROOT_BASE_HI    RW    bits 47:32
-0x038   ROOT_COUNT      RW    number of root words
+0x038   ROOT_COUNT      RW    number of root words, bits 31:0
 0x040   SPILL_BASE_LO   RW    bits 31:4
 0x044   SPILL_BASE_HI   RW    bits 47:32
 0x048   SPILL_SIZE      RW    bytes per slice, bits 31:4
-0x04C   CTX_LIMIT       RW    contexts used per slice, 8 to NUM_CTX; reset 16
+0x04C   CTX_LIMIT       RW    bits 4:0, contexts used per slice, 8 to NUM_CTX;
+                              reset 16
 0x050   MARKED          RO    objects marked in this run
 0x054   CYCLES          RO    cycles from START taking effect to DONE
 0x058   DROPPED         RO    words dropped as unmarkable in this run
 ======  ==============  ====  ===================================================
 
-The configuration registers are 0x010 to 0x04C. START clears DONE, ERROR,
-the error causes, MARKED, CYCLES and DROPPED. IRQ follows DONE and ERROR,
-so writing 1 to them clears it.
+The configuration registers are the RW registers from 0x010 to 0x04C.
+START clears DONE, ERROR, the error causes, MARKED, CYCLES and DROPPED. IRQ
+follows DONE and ERROR, so writing 1 to them clears it.
 
 SPILL_ACTIVE is the OR of the slices' ``sts_spilling`` after three register
 stages. In revision b0, SPILL_SEEN is set in the cycle that SPILL_ACTIVE is
@@ -222,7 +235,8 @@ write of CTRL with START = 1 while BUSY            PSLVERR, nothing changes
                                                    (DRAIN, ABORT and IRQ_EN
                                                    of the same write too)
 write of a configuration register while BUSY       PSLVERR, nothing changes
-write of CTX_LIMIT outside 8 to NUM_CTX            PSLVERR, nothing changes
+write of CTX_LIMIT whose 32-bit value after the    PSLVERR, nothing changes
+strobes lies outside 8 to NUM_CTX
 other writes of CTRL while BUSY (DRAIN, ABORT,     accepted
 IRQ_EN)
 =================================================  =========================
@@ -241,13 +255,21 @@ Run sequence
    empty, no reference is in flight and every slice is idle, for eight
    consecutive cycles, every slice writes back its dirty bitmap lines.
 4. After the last write response, DONE is set (and IRQ if enabled). BUSY
-   clears once no AR or AW is outstanding.
+   clears once no AR or AW is outstanding. DONE is set only after a whole
+   drain, so the bitmap is complete whenever DONE is read, even with an
+   ABORT around the end.
 
 ABORT stops issuing work: outstanding reads and writes complete and their
 data are discarded, dirty lines are dropped, and the bitmap in memory is
 undefined. A read or write error response, or a slice's spill area overflow,
-stops the run in the same way and sets ERROR. BUSY stays 1 after DONE, ABORT
-or an error until no AR or AW is outstanding.
+stops the run in the same way and sets ERROR. An error stop never sets DONE,
+also during the drain. An error response to a transaction that ABORT left
+outstanding still sets ERROR and its cause. With AR and AW ready at once, no
+AR or AW is presented after the ABORT write completes, nor later than 6
+``clk`` cycles after the error response that stops the run; under
+back-pressure the requests that the arbiter had already taken are still
+presented, each until its handshake. BUSY stays 1 after DONE, ABORT or an
+error until no AR or AW is outstanding.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -290,11 +312,20 @@ Resets
 reset                  effect
 =====================  ========================================================
 ``rst_n`` alone        all ``clk`` registers, the slices and the AXI and
-                       barrier sides reset; RREADY, BREADY and ``bar_ready``
-                       are 0; outstanding AXI transactions are abandoned (the
-                       mesh stop resets with ``rst_n``); APB accesses get
-                       PSLVERR until the core domain is out of reset and an
-                       access that was in flight completes with PSLVERR
+                       barrier sides reset; RREADY, BREADY, ``bar_ready``
+                       and the AXI valids go low at the third ``clk`` edge
+                       after ``rst_n`` falls, and RREADY and BREADY return
+                       to 1 at the fifth ``clk`` edge after it rises;
+                       outstanding AXI transactions are abandoned (the mesh
+                       stop resets with ``rst_n``). ``rst_n`` must stay low
+                       for at least three ``clk`` cycles; the mesh stop
+                       ignores the AXI and barrier ports while ``rst_n`` is
+                       low. An APB access while ``rst_n`` is low, or within
+                       four ``pclk`` cycles after it rises, gets PSLVERR and
+                       has no effect. An access in flight when ``rst_n``
+                       falls completes with PSLVERR, or with its reply if
+                       the core performed it before the reset reached the
+                       core; the reset undoes it either way
 ``presetn`` alone      the APB interface and its side of the crossing reset;
                        a run in progress goes on; the configuration and
                        status registers keep their values; an access in
@@ -304,11 +335,19 @@ both                   everything resets; the first access after release
                        behaves as after power-up
 =====================  ========================================================
 
-Every reset synchronizer asserts its output synchronously: the raw reset
-passes through two flops with asynchronous clear and then two plain flops,
-so no functional register sees a reset edge inside its setup window. The
-first APB access may start in the first ``pclk`` cycle after ``presetn``
-rises; it waits (PREADY low) until both domains are out of reset.
+The reset synchronizers of the ``clk`` registers, of the APB side's
+synchronizers and of the APB side's core-reset flag assert and release on
+clock edges: the raw reset passes through two flops with asynchronous clear
+and then two plain flops, so no register that they reset sees a reset edge
+inside its setup window. The APB completer's state, request and reply are
+cleared by ``presetn`` at once and released on a ``pclk`` edge, so an access
+cut by ``presetn`` is abandoned whole and its reply never completes a later
+transfer. The core performs an APB request only after it has seen the APB
+side's core-reset flag fall and rise again since its own reset, so an access
+that gets PSLVERR is never performed. The first APB access may start in the
+first ``pclk`` cycle after ``presetn`` rises; after ``presetn`` rises an
+access waits (PREADY low) until the APB side is out of reset, and completes
+at the eleventh ``pclk`` edge after the rise at the earliest.
 
 Slice ports (``mte_slice``)
 ---------------------------
@@ -438,6 +477,8 @@ Ordering
 - A stack fill from memory waits for the write responses of the spill it
   reads back.
 - DONE follows the last write response of the drain.
+- A bitmap fill reads 32 bytes and keeps only the slice's own line; its
+  owner may write the other half meanwhile.
 
 Revisions
 ---------
@@ -477,4 +518,5 @@ spill's last write response has reached the slice and ``spill_any`` has
 fallen, header reads are granted again in round robin.
 
 The marks, MARKED, DROPPED and the bitmap in memory are the same in both
-revisions; only the order of the reads and CYCLES can differ.
+revisions when neither run overflows its spill area; only the order of the
+reads, CYCLES and the depth that the stacks reach can differ.

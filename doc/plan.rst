@@ -334,12 +334,24 @@ error is dropped. ``bar_ready`` closes after four of the eight quiet cycles of
 the termination rule, so no beat is taken after termination is decided.
 
 APB crossing. The core-reset flag in the ``pclk`` domain comes from a second
-reset synchronizer fed by the raw ``rst_n``, so a core reset of any length is
-seen. After a core reset the ``clk`` side accepts a request only after it has
-seen the request low in a settled synchronizer. The ``pclk``-side held fields
-have no reset, so ``presetn`` in mid-access cannot change them while the
-``clk`` side may still read them. After ``presetn`` an access waits two
-cycles for the synchronizers.
+reset synchronizer fed by the raw ``rst_n`` (``u_apb.u_core_flag``), so a
+core reset of any length is seen; it falls at the second ``pclk`` edge after
+``rst_n`` falls and rises at the fourth after it rises. A core reset shorter
+than about two ``pclk`` periods is therefore over on the ``clk`` side before
+the flag falls, and in that time the ``pclk`` side may take an access that
+it will refuse once the flag is down. So after a core reset the ``clk`` side
+accepts a request only after it has seen, through a synchronizer of its own,
+the flag fall and rise again, and then the request low; a fall of the flag
+also disarms it. The ``pclk`` side raises no request while the flag is down
+and answers on its own only with that refusal, so every access that gets
+PSLVERR is one that the core never performs. The completer's state, request,
+PREADY and PSLVERR are cleared by ``presetn`` at once (``mte_rst_async``, an
+asynchronous clear released on a ``pclk`` edge): a reply on its way back
+when ``presetn`` falls is dropped and can never complete the requester's
+next transfer. Its synchronizers reset two ``pclk`` edges later
+(``mte_rst_sync``), and after ``presetn`` an access waits until they have
+settled. The ``pclk``-side held fields have no reset, so ``presetn`` in
+mid-access cannot change them while the ``clk`` side may still read them.
 
 Wide data registers (queue entries, request payloads, the root buffer and
 the read broadcast) have no reset; their valid bits do.
@@ -420,9 +432,11 @@ Wrappers
 
 Every SRAM (``mte_sram_256x128``, ``mte_sram_256x32``, ``mte_sram_256x64``,
 ``mte_sram_128x64``), clock gate (``mte_clk_gate``, ICG with its test enable
-on ``test_mode``) and synchronizer (``mte_sync``, ``mte_rst_sync``) is a
-wrapper module. The reset synchronizer's test bypass is an inverter and an
-AO22 of the kit, instantiated, so that synthesis cannot merge the selection
+on ``test_mode``) and synchronizer (``mte_sync``; the reset synchronizers
+``mte_rst_sync``, whose output asserts and releases on clock edges, and
+``mte_rst_async``, whose output asserts at once and releases on a clock
+edge) is a wrapper module. Each reset synchronizer's test bypass is an
+inverter and an AO22 of the kit, instantiated, so that synthesis cannot merge the selection
 into the reset's loads and the raw reset stops at that gate while
 ``test_mode`` is 0. SRAM read data are valid in the cycle after the read and
 only then; a read in the same cycle as a write to the same address returns
