@@ -63,21 +63,21 @@ engine sees one latency. The mesh stop's clock is to be balanced to the
 mean arrival at the top's port registers, from which the port budgets
 count. Latency from the ``clk`` pin, midway between the early and late
 arrival, on the routed layout's extracted wires (``make clock-report``,
-figures from run 24, the layout of the clean-checkout sign-off):
+figures from run 29, the layout of the clean-checkout sign-off):
 
 ======  ===============  ===============================  =================
 corner  port registers,  port registers, below and above  all registers,
         mean (ps)        the mean (ps)                    mean (ps)
 ======  ===============  ===============================  =================
-SS      665.9            19.7 / 11.7                      670.3
-TT      513.7            16.0 / 7.4                       516.9
-FF      427.6            15.0 / 6.6                       430.1
+SS      640.3            14.8 / 8.7                       646.9
+TT      492.2            14.9 / 10.8                      497.7
+FF      408.4            15.5 / 12.3                      413.3
 ======  ===============  ===============================  =================
 
-At SS the 713 registers at the AXI and barrier ports lie within 32 ps of
-each other, and all 11,189 registers of the top on ``clk`` within 43 ps.
-``pclk`` has a tree of its own at the APB block: its 35 port registers see 149.8 ps at SS, 117.0 ps at TT and 98.2 ps at FF,
-within 1 ps. The SS figure is above the 500 ps that the plan aimed at; the
+At SS the 713 registers at the AXI and barrier ports lie within 24 ps of
+each other, and all 11,192 registers of the top on ``clk`` within 56 ps.
+``pclk`` has a tree of its own at the APB block: its 35 port registers see
+154.9 ps at SS, 119.3 ps at TT and 99.1 ps at FF, within 1 ps. The SS figure is above the 500 ps that the plan aimed at; the
 plan's clocking section gives the cause (the way from the west edge to the
 eastern slices, and the slices' own trees).
 

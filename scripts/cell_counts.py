@@ -24,6 +24,7 @@ UNIT_NAMES = {
     "mte_regs": "registers",
     "mte_apb": "APB completer",
     "mte_rst_sync": "reset synchronizer",
+    "mte_rst_async": "reset clear",
 }
 
 LEVELS = {
