@@ -2,8 +2,10 @@ Throughput when the stacks spill to memory
 ==========================================
 
 Run 31 measures a sustained workload whose stacks spill to memory on both
-revisions: the top bench's ``spill_workload`` run (tests/README.rst), on the
-RTL of 960f435 with the b0 patch for b0. Each heap (``spill_workload_N``,
+revisions: the top bench's ``spill_workload`` run (tests/README.rst), with
+the b0 patch for b0. Heaps 1 to 4 ran on the RTL of 960f435 (``make
+bench-own``); heaps 5 to 16 ran on 5f012af's, which differs from it only in
+the APB crossing, and heaps 1 to 4 gave the same figures on both. Each heap (``spill_workload_N``,
 tests/gen_cases.py) holds 12,000 objects with 2, 3 or 4 references (drawn
 evenly) and 0 to 9 primitive words, packed from HEAP_BASE in a 2 MB heap (0.7
 to 0.9 MB used); each reference goes to a random object, 2% are unmarkable;
