@@ -150,8 +150,10 @@ proc find_register {pattern} {
     lindex $found 0
 }
 
-# A load that only the scan chain reads: a scan input, or the gate at the end
-# of a chain before its scan_out port
+# A load that only the scan chain reads: a scan input, or a gate whose
+# output, through repeaters that drive nothing else, reaches only scan
+# inputs (a hold buffer in front of the next flop's SI), or only the AND2
+# that gates a chain's last bit onto its scan_out port, or that port
 proc is_scan_load {iterm} {
     if {[[$iterm getMTerm] getName] eq "SI"} {
         return 1
@@ -173,10 +175,30 @@ proc is_scan_load {iterm} {
                 lappend loads $load
             }
         }
-        if {[llength $loads] != 1 || ![is_repeater [[lindex $loads 0] getInst]]} {
+        if {[llength $loads] && ![llength [$net getBTerms]]} {
+            set scan_inputs 0
+            foreach load $loads {
+                if {[[$load getMTerm] getName] eq "SI"} {
+                    incr scan_inputs
+                }
+            }
+            if {$scan_inputs == [llength $loads]} {
+                return 1
+            }
+        }
+        if {[llength $loads] != 1} {
             return 0
         }
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        set next [[lindex $loads 0] getInst]
+        if {![is_repeater $next]} {
+            # The scan-out gate of the chain's last flop, reached through
+            # repeaters: a scan load if its own output reaches scan_out
+            if {$next ne $inst && [string match {AND2*} [[$next getMaster] getName]]} {
+                return [is_scan_load [lindex $loads 0]]
+            }
+            return 0
+        }
+        set net [[$next findITerm Y] getNet]
     }
 }
 

@@ -934,6 +934,34 @@ module mte_top_tb;
       old_value = data;
     end
 
+    // presetn in test mode, where the pin clears the APB completer directly
+    // (the reset synchronizers are bypassed): a write cut by a short presetn
+    // while its acknowledge returns leaves no reply behind, so the read made
+    // at once after the pulse gets its own answer. MARKED is read: it is
+    // counted on the core clock without a clock gate, so it keeps the last
+    // run's count in test mode, where the gated registers load every cycle.
+    apb.read(MARKED, value);
+    if (value == 32'h0) bench_fail("MARKED is 0 after the run before the test-mode presetn pulses");
+    test_mode = 1'b1;
+    for (int k = 0; k < 10; k++) begin
+      fork
+        apb.access_cut(1'b1, ROOT_COUNT, 32'h0000_1000 + 32'(k), 4'hF, data, error);
+        begin
+          @(posedge pclk);
+          pause_ps(20130 + 3070 * k);
+          presetn = 1'b0;
+          pause_ps(1020);
+          presetn = 1'b1;
+        end
+      join
+      apb.access(1'b0, MARKED, 32'h0, 4'h0, data, error);
+      if (error || data !== value)
+        bench_fail($sformatf("test mode, presetn %0.2f ns into a write: the next read of MARKED got %s 0x%08h, expected OKAY 0x%08h",
+                             (20130 + 3070 * k) / 1000.0, apb_response(error), data, value));
+    end
+    test_mode = 1'b0;
+    repeat (4) @(posedge pclk);
+
     // both resets in mid-traffic, the first access behaves as after power-up
     load_case("resets");
     program_case();
