@@ -34,3 +34,21 @@ their types, a flooded bank). Run 10: 29 of 30 and 20 of 20, passing.
 The one survivor of run 10 (a header-parse arbiter pointer bit stuck) only
 delays one slot's parse by a pass over the other slots; the specification
 fixes no parse order or latency, so no port shows it.
+
+Top, run 29 (960f435, the APB crossing repaired): 28 of 30, control 20 of
+20, passing. Besides the header-parse pointer bit above, the survivor was
+the test bypass of the new reset synchronizer (``u_rst_apb_clear.u_bypass``
+with its ``presetn`` input stuck at 1), which only test mode selects, while
+every run held ``test_mode`` at 0. The ``resets`` run gained ten short
+``presetn`` pulses in test mode while a write's acknowledge returns, each
+followed by a read of MARKED; the mutant answers that read with the cut
+write's reply. Run 32 (``--only mutants`` at 9a1a479, the same draw): 29 of
+30 and 20 of 20, the mutant caught by ``resets``.
+
+b0 top, run 29 (9a1a479): 28 of 30, control 20 of 20, passing. Besides the
+header-parse pointer bit, the survivor was slice 5's spill-seen flag stuck
+at 0: STATUS.SPILL_SEEN is the OR of the eight slices' flags, and in every
+run slice 5 spilled, if at all, together with others. The ``spill`` run
+gained the heaps ``spill_slice_0`` to ``_7``, in each of which one slice
+alone spills to memory, so that each slice's flag reaches STATUS on its
+own.

@@ -252,6 +252,17 @@ DRC counts the router's markers. Each run's record is beside this file.
      - 0
      - 10,558 (53.1%), 172,748 (73.1%)
      - release.rst
+   * - 29
+     - both, a0 and b0
+     - 960f435 (the APB crossing repaired; flow b161ad3), clean checkout
+     - top laid out again, b0 made from it; ``make signoff``: see the record
+     - +24.9 (slice), +58.6 (top, flow's report)
+     - 0
+     - +9.2 (slice), +9.2 (top, flow's report)
+     - none
+     - 0
+     - 10,558 (53.1%), top see the record
+     - apb_crossing.rst
 
 Function and throughput runs:
 
@@ -298,3 +309,18 @@ Function and throughput runs:
      - equivalence of both placed netlists against the RTL
      - slice proved with the reference's x as don't-care (18 s); top proved (12 s)
      - equivalence.rst
+   * - 30
+     - 5f012af and 960f435, bench of e0a24bc
+     - top bench ``apb_resets`` (short resets over an APB access)
+     - 5f012af: 176 violations (29 ``rst_n``, 147 ``presetn``); 960f435: none on a0 and b0
+     - apb_crossing.rst
+   * - 31
+     - 960f435 and 5f012af, b0 patch
+     - top bench ``spill_workload`` (stacks spill to memory), 16 heaps
+     - a0 3.51 to 3.67 cycles per object, b0 4.08 to 4.31 (4.0 required)
+     - spill_workload.rst
+   * - 32
+     - 9a1a479
+     - sign-off mutants, top, with the test-mode ``presetn`` pulses in ``resets``
+     - 29 of 30, control 20 of 20 (run 29's draw: 28 of 30)
+     - mutants.rst

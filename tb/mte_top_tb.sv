@@ -1305,6 +1305,16 @@ module mte_top_tb;
     apb.read(STATUS, data);
     if ((data & STATUS_ERROR) != 0) bench_fail("ERROR still set after writing 1 to it");
     expect_irq(1'b0, "after ERROR was cleared");
+
+    // each slice alone spills to memory, so that every slice's spill status
+    // is seen at STATUS on its own
+    for (int s = 0; s < 8; s++) begin
+      run_case($sformatf("spill_slice_%0d", s), 0, 4);
+      for (int o = 0; o < 8; o++)
+        if ((axi_check.spill_writes_by[o] != 0) != (o == s))
+          bench_fail($sformatf("spill_slice_%0d: slice %0d made %0d spill writes, expected %s", s, o,
+                               axi_check.spill_writes_by[o], (o == s) ? "some" : "none"));
+    end
   endtask
 
   task automatic test_errors();

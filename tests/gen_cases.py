@@ -476,13 +476,15 @@ def typebase():
 # entry that the stack loses or corrupts leaves a leaf unmarked.
 # spill_hold is the same heap for revision b0's header-read hold. Every object
 # below the hubs has its references in its header beat, so each read of that
-# part of the heap is a header read.
+# part of the heap is a header read. spill_slice_S puts the dense objects in
+# slice S alone, its leaves in the other seven, so that only slice S spills.
 SPILL_SLICES = (0, 3)
 LEAF_SLICES = (1, 2, 4, 5, 6, 7)
 
 
-def spill(name, dense, sparse, spill_size, header_window=False):
+def spill(name, dense, sparse, spill_size, header_window=False, slices=SPILL_SLICES):
     rng = random.Random(300 + dense + sparse)
+    leaf_slices = LEAF_SLICES if slices == SPILL_SLICES else tuple(s for s in range(8) if s not in slices)
     heap = Heap(0x0000_6000_0000, 4 * MB, 0x0000_3000_0000)
     heap.set_type(0, 0, 0)
     heap.set_type(9, 1, 0)
@@ -491,14 +493,14 @@ def spill(name, dense, sparse, spill_size, header_window=False):
     hub_group = leaf_group + 2
     leaves = 0
     targets = []
-    for s in SPILL_SLICES:
+    for s in slices:
         for i in range(dense):
             line, position = divmod(i, 96)
             word = 4 * (position // 3) + 1 + position % 3
             address = heap.base + (8 * (2 + line) + s) * KB + 8 * word
             if position % 3 == 0:
-                leaf_slice = LEAF_SLICES[leaves % len(LEAF_SLICES)]
-                leaf_index = leaves // len(LEAF_SLICES)
+                leaf_slice = leaf_slices[leaves % len(leaf_slices)]
+                leaf_index = leaves // len(leaf_slices)
                 leaf = heap.place(heap.base + (8 * (leaf_group + leaf_index // 128) + leaf_slice) * KB
                                   + 8 * (leaf_index % 128), 0)
                 leaves += 1
@@ -802,6 +804,8 @@ def main():
     spill("spill_memory", 360, 60, 0x10000)
     spill("spill_overflow", 360, 60, 0x40)
     spill("spill_hold", 360, 60, 0x10000, header_window=True)
+    for s in range(8):
+        spill("spill_slice_%d" % s, 360, 60, 0x10000, slices=(s,))
     bank()
     fairness()
     cache()
