@@ -255,13 +255,13 @@ DRC counts the router's markers. Each run's record is beside this file.
    * - 29
      - both, a0 and b0
      - 960f435 (the APB crossing repaired; flow b161ad3), clean checkout
-     - top laid out again, b0 made from it; ``make signoff``: see the record
-     - +24.9 (slice), +58.6 (top, flow's report)
+     - top laid out again, b0 made from it; ``make signoff``: SIGNOFF PASS for all four (the b0 top at 9a1a479)
+     - +24.9, +74.7, +21.9, +74.7 (slice, top, slice b0, top b0; sign-off)
      - 0
-     - +9.2 (slice), +9.2 (top, flow's report)
+     - +9.2, +1.9, +9.2, +1.7 (sign-off)
      - none
      - 0
-     - 10,558 (53.1%), top see the record
+     - 10,558 (53.1%), 172,770 (73.1%)
      - apb_crossing.rst
 
 Function and throughput runs:
