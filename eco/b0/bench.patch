@@ -351,12 +351,14 @@
  - AXI: no burst crosses 4 KB, ``arlen`` at most 15, addresses aligned,
    valid held with a stable payload until ready, ``wstrb`` and both halves of
    ``wdata`` as specified, RREADY and BREADY 0 in core reset and 1 outside it,
-@@ -130,8 +135,16 @@
+@@ -130,10 +135,18 @@
                             and misses and evictions run while the stacks are
                             deep (DR-4); one packed target in three leads to a
                             leaf of its own, so a stack entry lost or corrupted
 -                           leaves a leaf unmarked; the same with a 64-byte
--                           spill area: overflow, ERROR, STATUS bit 10, IRQ
+-                           spill area: overflow, ERROR, STATUS bit 10, IRQ;
+-                           then heaps ``spill_slice_0`` to ``_7``, in each of
+-                           which one slice alone spills to memory
 +                           leaves a leaf unmarked. Revision b0 (DR-8): no
 +                           header read is issued while a spill write is
 +                           outstanding, and header reads go on after the
@@ -366,7 +368,9 @@
 +                           next START clears it and a run without a spill
 +                           leaves it 0; the same heap with a 64-byte spill
 +                           area: overflow, ERROR, STATUS bit 10, IRQ, and
-+                           SPILL_SEEN
++                           SPILL_SEEN; then heaps ``spill_slice_0`` to
++                           ``_7``, in each of which one slice alone spills to
++                           memory and SPILL_SEEN shows its flag
  ``+test=bank``             barrier beats that put A,A; A,B,A; A,X,A' (B and X
                             near and far, cold and cached lines, across lanes
                             and in consecutive beats) on one bank (DR-2);
