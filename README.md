@@ -58,7 +58,7 @@ target on a workload whose stacks spill to memory (below).
 | APB accesses cut by short resets (own bench run) | an access that gets PSLVERR has no effect; every transfer gets its own reply | 0 violations in 308 `rst_n` and 420 `presetn` points on a0 and b0 (release 1.0's RTL: 176) | top bench `apb_resets` (`make bench-own`), run 30 |
 | scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists of a0 and of b0 | `make scan-flush`, `make b0-checks`, run 29 |
 | no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists of a0 and b0 | `make xcheck`, `make b0-checks`, run 29 |
-| CI from a clean checkout | aim of 20 minutes | 1,095 s on the CI machine before the own bench runs were added | `.ci/run` at 5f012af |
+| CI from a clean checkout | aim of 20 minutes | 1,095 s on the CI machine before the own bench runs were added; here, with an empty HOME, 725 s at dcda12c, where the own bench runs failed (the b0 bench patch no longer applied), and that part alone passed in 186 s at ec9de41 | `.ci/run` at 5f012af; local runs |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on the command's draw (run 29) and, on the layout of runs 24 to 28, a second (seed 21) | runs 20, 25, 29 |
 
 The top's first sign-off run (run 17) failed gate-level simulation,
