@@ -344,7 +344,10 @@ cleared by ``presetn`` at once and released on a ``pclk`` edge, so an access
 cut by ``presetn`` is abandoned whole and its reply never completes a later
 transfer. The core performs an APB request only after it has seen the APB
 side's core-reset flag fall and rise again since its own reset, so an access
-that gets PSLVERR is never performed. The first APB access may start in the
+that gets PSLVERR is never performed. The core keeps its reply to an access
+through its reset, so an access that the core performed before ``rst_n``
+reached it completes with its own reply: a read with the value read, a
+refused write with PSLVERR. The first APB access may start in the
 first ``pclk`` cycle after ``presetn`` rises; after ``presetn`` rises an
 access waits (PREADY low) until the APB side is out of reset, and completes
 at the eleventh ``pclk`` edge after the rise at the earliest.

@@ -99,7 +99,7 @@ reason = "held in pclk flops from before apb_request rises until the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.apb_rdata", "u_regs.apb_error"]
-reason = "held in clk flops while apb_ack is up; the APB side takes them once the acknowledge has passed its synchronizer"
+reason = "loaded in clk flops when an access executes, with apb_ack, and without reset, so that they hold the reply until the next access executes; the APB side takes them once the acknowledge has passed its synchronizer, and the next access executes only after that acknowledge has fallen, or after a core reset that the APB side has seen through its core-reset flag"
 
 # a0 lists the slices' tied sts_spill_seen as static; in b0 a register on
 # clk inside each slice drives it

@@ -988,8 +988,15 @@ module mte_top_tb;
   // presetn: pulses shorter than one pclk period fall at a sweep of points of
   // a ROOT_COUNT write, the requester resetting with presetn; the accesses
   // made from the first pclk cycle after the release are performed and
-  // answered as themselves. Every violation is listed and the test fails at
-  // its end if there was one; +apb_part=rst or +apb_part=preset runs one sweep.
+  // answered as themselves.
+  // rst_n over the reply: pulses of three clk cycles and more fall at a sweep
+  // of points from the setup phase of an access to after its completion. The
+  // access is a read of ROOT_COUNT holding a nonzero value, a write of
+  // CTX_LIMIT out of range, or a configuration write while BUSY. The read
+  // completes with the register's value, or with PSLVERR and PRDATA 0; a
+  // refused write always completes with PSLVERR.
+  // Every violation is listed and the test fails at its end if there was
+  // one; +apb_part=rst, +apb_part=preset or +apb_part=reply runs one sweep.
   int    apb_resets_violations = 0;
   string apb_resets_first = "";
 
@@ -1017,6 +1024,8 @@ module mte_top_tb;
   task automatic test_apb_resets();
     int          rst_widths_ps [7] = '{150, 400, 700, 3030, 6070, 12110, 30130};
     int          preset_widths_ps [5] = '{150, 1020, 3040, 5060, 9080};
+    int          reply_widths_ps [4] = '{3030, 6070, 12110, 30130};
+    logic [31:0] ctx_refused [3] = '{32'h0000_001F, 32'h0000_0007, 32'h0001_0010};
     string       part;
     string       where;
     int          offset_ps;
@@ -1051,10 +1060,17 @@ module mte_top_tb;
     int          cut_found_not_done;
     int          after_right;
     bit          right;
+    // rst_n over the reply: outcomes
+    logic [11:0] address;
+    int          reply_violations;
+    int          read_value;
+    int          read_refused;
+    int          ctx_refusals;
+    int          busy_refusals;
 
     if (!$value$plusargs("apb_part=%s", part)) part = "all";
-    if (part != "all" && part != "rst" && part != "preset")
-      bench_fail($sformatf("+apb_part=%s: expected rst, preset or all", part));
+    if (part != "all" && part != "rst" && part != "preset" && part != "reply")
+      bench_fail($sformatf("+apb_part=%s: expected rst, preset, reply or all", part));
     watchdog_cycles = 800000;
     axi_check.new_run();
     quiet = 1'b1;
@@ -1076,7 +1092,7 @@ module mte_top_tb;
     start_run = 0;
     start_none = 0;
     start_other = 0;
-    if (part != "preset") begin
+    if (part == "all" || part == "rst") begin
       foreach (rst_widths_ps[w]) begin
         // pclk edges fall on ps counts ending in 5 and clk edges on multiples
         // of 500 ps: the pulse edges, ending in 2, meet neither
@@ -1191,7 +1207,7 @@ module mte_top_tb;
     cut_found_done = 0;
     cut_found_not_done = 0;
     after_right = 0;
-    if (part != "rst") begin
+    if (part == "all" || part == "preset") begin
       foreach (preset_widths_ps[w]) begin
         // the pulse edges end in 8 ps and meet no pclk or clk edge
         for (int k = 0; k < 28; k++) begin
@@ -1274,9 +1290,107 @@ module mte_top_tb;
                apb_resets_violations - rst_violations);
     end
 
+    reply_violations = apb_resets_violations;
+
+    // rst_n over the reply: the pulse falls 0.1 to 49 ns after the setup
+    // phase of the access begins, through the core's answer, the wait for
+    // the acknowledge to cross and the completion. A configuration write is
+    // made while BUSY in a run without DRAIN and with no roots, which the
+    // pulse ends. Whatever the reply, the pulse resets the core, so that
+    // ROOT_COUNT, CTRL and STATUS read 0 and CTX_LIMIT 16 after it
+    point = 0;
+    read_value = 0;
+    read_refused = 0;
+    ctx_refusals = 0;
+    busy_refusals = 0;
+    if (part == "all" || part == "reply") begin
+      foreach (reply_widths_ps[w]) begin
+        for (int k = 0; k < 37; k++) begin
+          offset_ps = 137 + 1370 * k;
+          for (int kind = 0; kind < 3; kind++) begin
+            point++;
+            apb.expect_value(STATUS, 32'h0, "STATUS before an rst_n pulse over a reply");
+            if (kind == 0) begin
+              address = ROOT_COUNT;
+              value = 32'h0000_01CC + (32'(point) << 12);
+              apb.write(ROOT_COUNT, value);
+              apb.expect_value(ROOT_COUNT, value, "ROOT_COUNT before an rst_n pulse over its read");
+              where = $sformatf("rst_n pulse of %0.3f ns falling %0.3f ns after the setup phase of a read of ROOT_COUNT = 0x%08h",
+                                reply_widths_ps[w] / 1000.0, offset_ps / 1000.0, value);
+            end else if (kind == 1) begin
+              address = CTX_LIMIT;
+              value = ctx_refused[point % 3];
+              where = $sformatf("rst_n pulse of %0.3f ns falling %0.3f ns after the setup phase of a write of CTX_LIMIT = 0x%08h",
+                                reply_widths_ps[w] / 1000.0, offset_ps / 1000.0, value);
+            end else begin
+              address = SPILL_SIZE;
+              value = 32'h0002_0000 | (32'(point) << 4);
+              apb.write(ROOT_COUNT, 32'h0);
+              barrier_closed = 1'b0;
+              apb.write(CTRL, CTRL_START);
+              apb.read(STATUS, status);
+              if ((status & (STATUS_BUSY | STATUS_DONE)) != STATUS_BUSY)
+                bench_fail($sformatf("STATUS 0x%03h after START without DRAIN, expected BUSY", status));
+              where = $sformatf("rst_n pulse of %0.3f ns falling %0.3f ns after the setup phase of a write of SPILL_SIZE = 0x%08h while BUSY",
+                                reply_widths_ps[w] / 1000.0, offset_ps / 1000.0, value);
+            end
+            // the crossing idle when the setup phase begins
+            repeat (3) @(posedge pclk);
+            fork
+              apb.access(kind != 0, address, value, 4'hF, data, error);
+              begin
+                @(posedge pclk);
+                pause_ps(offset_ps);
+                rst_n = 1'b0;
+                pause_ps(reply_widths_ps[w]);
+                rst_n = 1'b1;
+              end
+            join
+            if (kind == 0) begin
+              if (!error && data === value) begin
+                read_value++;
+              end else if (error && data === 32'h0) begin
+                read_refused++;
+              end else begin
+                apb_resets_violation($sformatf("%s: %s with PRDATA 0x%08h, expected OKAY with 0x%08h or PSLVERR with 0",
+                                               where, apb_response(error), data, value));
+              end
+            end else if (!error) begin
+              apb_resets_violation($sformatf("%s: OKAY, expected PSLVERR", where));
+            end else if (kind == 1) begin
+              ctx_refusals++;
+            end else begin
+              busy_refusals++;
+            end
+
+            repeat (10) @(posedge pclk);
+            apb.read(ROOT_COUNT, root, EITHER);
+            read_error = apb.last_error;
+            apb.read(CTX_LIMIT, data, EITHER);
+            read_error |= apb.last_error;
+            apb.read(CTRL, ctrl, EITHER);
+            read_error |= apb.last_error;
+            apb.read(STATUS, status, EITHER);
+            read_error |= apb.last_error;
+            barrier_closed = 1'b1;
+            if (read_error) begin
+              apb_resets_violation($sformatf("%s: a read 10 pclk cycles after the pulse got PSLVERR", where));
+              repeat (50) @(posedge pclk);
+            end else if (root != 32'h0 || data != 32'd16 || ctrl != 32'h0 || status != 32'h0) begin
+              apb_resets_violation($sformatf("%s: ROOT_COUNT 0x%08h CTX_LIMIT 0x%08h CTRL 0x%02h STATUS 0x%03h after the pulse, expected 0, 16, 0 and 0",
+                                             where, root, data, ctrl, status));
+            end
+          end
+        end
+      end
+      $display("APB RESETS reply: %0d points; ROOT_COUNT read: OKAY with its value %0d, PSLVERR with 0 %0d; CTX_LIMIT out of range: PSLVERR %0d; SPILL_SIZE while BUSY: PSLVERR %0d; %0d violations",
+               point, read_value, read_refused, ctx_refusals, busy_refusals, apb_resets_violations - reply_violations);
+    end
+
     if (apb_resets_violations > 0)
-      bench_fail($sformatf("apb_resets: %0d violations (rst_n %0d, presetn %0d), the first: %s", apb_resets_violations,
-                           rst_violations, apb_resets_violations - rst_violations, apb_resets_first));
+      bench_fail($sformatf("apb_resets: %0d violations (rst_n %0d, presetn %0d, rst_n over the reply %0d), the first: %s",
+                           apb_resets_violations, rst_violations, reply_violations - rst_violations,
+                           apb_resets_violations - reply_violations, apb_resets_first));
   endtask
 
   task automatic test_spill();

@@ -100,7 +100,10 @@ module mte_apb (
   // An access starts in its setup phase, or in its access phase if the setup
   // phase fell in the APB reset. pready stays up until the access phase sees it.
   // The core answers every request that it takes; this side answers on its
-  // own only with a refusal, when the core-reset flag is down.
+  // own only with a refusal, when the core-reset flag is down. The core's
+  // reply fields keep their values through a core reset (mte_regs), so a
+  // reply taken while the flag still lags a core reset is the reply of the
+  // access that the core performed.
   assign start = (state == APB_IDLE) && psel && !pready && settled && !ack_synced;
   assign refuse_new = start && !core_ready;
   assign refuse_held = (state == APB_WAIT_ACK) && !core_ready;

@@ -165,8 +165,6 @@ module mte_regs (
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
       apb_ack <= 1'b0;
-      apb_rdata <= '0;
-      apb_error <= 1'b0;
     end else begin
       case (access_state)
         ACCESS_IDLE: begin
@@ -177,8 +175,6 @@ module mte_regs (
         ACCESS_EXECUTE: begin
           access_state <= ACCESS_ACK;
           apb_ack <= 1'b1;
-          apb_rdata <= access_write ? 32'd0 : read_value;
-          apb_error <= refused;
         end
 
         default: begin
@@ -188,6 +184,19 @@ module mte_regs (
           end
         end
       endcase
+    end
+  end
+
+  // The reply has no reset. The APB side learns of a core reset two pclk
+  // edges after this side does, and in that time it may still take the
+  // reply of an access performed before the reset: the reply must then be
+  // that access's own. It is loaded when an access executes, and no access
+  // executes after a core reset until the APB side has seen that reset
+  // (armed above).
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      apb_rdata <= access_write ? 32'd0 : read_value;
+      apb_error <= refused;
     end
   end
 
