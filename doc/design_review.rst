@@ -210,15 +210,19 @@ Second review
        before the APB side's core-reset flag falls, so the core performs an
        access that then gets PSLVERR; a short ``presetn`` leaves the
        completer waiting, so the reply of the cut access completes the
-       requester's next transfer.
+       requester's next transfer. In the two ``pclk`` edges before the flag
+       falls, the APB side can still take the reply of an access that the
+       core performed, after the core reset has cleared it.
      - medium
      - The synchronizers of the registers that reset synchronously pass
        two plain flops, so their assertion is synchronous too. The APB
        completer's state, request and reply have asynchronous clears from
        ``presetn`` (``mte_rst_async``), released on a ``pclk`` edge; after a
        core reset the core performs a request only after it has seen the
-       APB side's core-reset flag fall and rise again.
+       APB side's core-reset flag fall and rise again; the core's reply has
+       no reset and holds until the next access executes.
      - top bench ``resets`` (``presetn`` during a write in 12 phases: the
        register holds the old or the new value); top bench ``apb_resets``
-       (``rst_n`` and ``presetn`` pulses swept over an access)
+       (``rst_n`` and ``presetn`` pulses swept over an access, and ``rst_n``
+       pulses over the reply of a read and of refused writes)
      - passes

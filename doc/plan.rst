@@ -344,7 +344,12 @@ accepts a request only after it has seen, through a synchronizer of its own,
 the flag fall and rise again, and then the request low; a fall of the flag
 also disarms it. The ``pclk`` side raises no request while the flag is down
 and answers on its own only with that refusal, so every access that gets
-PSLVERR is one that the core never performs. The completer's state, request,
+PSLVERR is one that the core never performs. The ``clk`` side's reply, read
+data and error (``apb_rdata``, ``apb_error``), has no reset: in the two
+``pclk`` edges before the flag falls, the ``pclk`` side may still take the
+reply of an access that the core performed before the reset, and that reply
+is still the access's own, since no access executes again until the flag
+has fallen and risen. The completer's state, request,
 PREADY and PSLVERR are cleared by ``presetn`` at once (``mte_rst_async``, an
 asynchronous clear released on a ``pclk`` edge): a reply on its way back
 when ``presetn`` falls is dropped and can never complete the requester's
@@ -402,7 +407,11 @@ flag's complement and its QN is the flag. The TIELO that drives
 ``sts_spill_seen`` in a0 is cut above M1 and the port is driven from the
 flop. The flop stays in its scan chain. At the top the flag reaches STATUS
 through the path that a0 already has (two register stages and the OR of the
-eight slices).
+eight slices). a0's view of the slice has no arc to the tied port, so the
+top's flow holds the way from each slice's ``sts_spill_seen`` to the first
+register stage to 450 ps, setup included, by a budget of its own; in b0 the
+flag arrives at the port about 870 ps after the clock edge at SS, which
+leaves about 715 ps for that way.
 
 The b0 RTL is a0's with these two changes, kept as a patch with the
 benches' patch beside it. The build applies both to a copy of the sources,

@@ -291,6 +291,68 @@ proc use_spare {inst} {
     return $inst
 }
 
+# Signal wiring of a0 that crosses the spares in use on M2 or M3 is routed
+# again with the changed nets, so that the router can reach their pins: at
+# the top's south edge those layers run full over the spare clusters, and
+# the pins of a NOR2 between two tied neighbours found a single free M2
+# track. A net with wiring on M1, a clock net or a special net is kept as
+# it is. Returns the nets released.
+proc release_wiring_near {margin layers} {
+    set block [ord::get_db_block]
+    set reach [expr {int($margin * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach name $::eco_cells {
+        set box [[$block findInst $name] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                           [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set shape [odb::new_dbShape]
+    set iterator [odb::new_dbWireShapeItr]
+    set released {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[dict exists $::eco_changes [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set clocked 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isClocked]} {
+                set clocked 1
+                break
+            }
+        }
+        if {$clocked} continue
+        set near 0
+        set on_m1 0
+        odb::dbWireShapeItr_begin $iterator $wire
+        while {[odb::dbWireShapeItr_next $iterator $shape]} {
+            if {[odb::dbShape_isVia $shape]} continue
+            set layer [[odb::dbShape_getTechLayer $shape] getName]
+            if {$layer eq "M1"} {
+                set on_m1 1
+                break
+            }
+            if {$near || $layer ni $layers} continue
+            set x1 [odb::dbShape_xMin $shape]
+            set y1 [odb::dbShape_yMin $shape]
+            set x2 [odb::dbShape_xMax $shape]
+            set y2 [odb::dbShape_yMax $shape]
+            foreach box $boxes {
+                lassign $box bx1 by1 bx2 by2
+                if {$x2 >= $bx1 && $x1 <= $bx2 && $y2 >= $by1 && $y1 <= $by2} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {$near && !$on_m1} {
+            log_net $net
+            lappend released [$net getName]
+        }
+    }
+    return $released
+}
+
 # Pins whose paths change without passing a spare, timed too
 set eco_pins {}
 

@@ -27,12 +27,8 @@ foreach {label pattern offset sets} $spare_extra_clusters {
 if {![llength $clusters]} {
     error "the floorplan puts no spare clusters beside the arbiter"
 }
-# A NOR2 whose output pin the router cannot reach on M2 beside its
-# neighbour's tied input is passed over: the east cluster's third NOR2 left
-# three end-of-line spacing markers against the tied input of the AND2 to
-# its right in every routing call. Where a cluster has no NOR2 left, an
-# AOI22 with the inputs of each pair joined serves as one.
-set avoided {spare_arbiter_east_NOR2_2}
+# Where a cluster has no NOR2 left, an AOI22 with the inputs of each pair
+# joined serves as one.
 set taken {}
 proc take_pair {point} {
     set best ""
@@ -40,7 +36,7 @@ proc take_pair {point} {
         set nor {}
         foreach kind {NOR2 AOI22} {
             foreach inst [cluster_spares $cluster $kind] {
-                if {$inst ni $::taken && [$inst getName] ni $::avoided} {
+                if {$inst ni $::taken} {
                     lappend nor $inst
                 }
             }
@@ -122,6 +118,11 @@ foreach inst [$block getInsts] {
         time_pin "[$inst getName]/sts_spill_seen"
     }
 }
+
+# ROOM FOR THE ROUTER
+# a0's signal wiring on M2 and M3 within 0.3 um of the spares in use
+set released [release_wiring_near 0.3 {M2 M3}]
+puts "eco: [llength $released] a0 nets over the spares routed again: $released"
 
 # RESULTS
 # The patched design, still with the a0 wiring, and the changed nets

@@ -47,7 +47,7 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 # buffer tree repaired for slew. Behind the tree, clocks are propagated and
 # the port budgets count from the mean arrival at the registers.
 proc read_constraints {} {
-    global level_design free_test_ports free_test_pins scan_chains
+    global level_design free_test_ports free_test_pins scan_chains b0_budgets
     read_sdc constraints/$level_design.func.sdc
     unset_case_analysis [get_ports [concat {scan_in[*]} $free_test_ports]]
     if {[llength $free_test_pins]} {
@@ -64,6 +64,21 @@ proc read_constraints {} {
     dict for {clock indices} $scan_chains {
         foreach index $indices {
             set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$index\]"]
+        }
+    }
+    # Paths that only revision b0 drives start at a pin that a0 ties and
+    # whose view has no arc: the flow holds them to the level's budget from
+    # that pin, so that the metal-only change finds them short enough. Where
+    # the view has the arc (b0), the path is timed from its register.
+    foreach {from to budget} $b0_budgets {
+        set tied {}
+        foreach pin [get_pins $from] {
+            if {![llength [get_timing_edges -to $pin]]} {
+                lappend tied $pin
+            }
+        }
+        if {[llength $tied]} {
+            set_max_delay $budget -ignore_clock_latency -from $tied -to [get_cells $to]
         }
     }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -79,6 +79,10 @@ set clock_ndr root_only
 # limits, so the flow frees none of them.
 set free_test_ports {}
 set free_test_pins {}
+
+# B0 PATHS
+# None: the slice's b0 change adds its register beside the tied port.
+set b0_budgets {}
 # Slew is kept 10% under each limit: the top's scan enable tree came out 2%
 # over the limit at SS in sign-off's extraction with no margin.
 set slew_margin 10

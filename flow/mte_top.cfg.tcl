@@ -144,6 +144,17 @@ set hook_beside {
     u_arb.u_hook.spill_any_q* u_arb.u_hook.read_request_q*
 }
 
+# B0 PATHS
+# In b0 each slice drives sts_spill_seen from a register, where a0 ties it
+# and its view has no arc, so that nothing in a0 times the way to the
+# status register's first stage. With no budget, repair left up to nine
+# buffers on it (770 ps), against about 715 ps that b0 has from the pin
+# (its clock-to-output there, top tree included, is about 870 ps at SS). The
+# flow holds the way to 450 ps, setup included. Pins, registers, budget in ps.
+set b0_budgets {
+    u_slice*/sts_spill_seen u_regs.spill_seen_q1* 450
+}
+
 # SCAN
 # Chains 0 to 15 pass through the slices (2s and 2s+1 through slice s) and
 # go on through the top's clk flops of the same stripe; chain 16 holds the

@@ -41,7 +41,9 @@ heap  MARKED  a0: CYCLES, per object,    b0: CYCLES, per object,
 ====  ======  =========================  =========================
 
 a0 gives 3.51 to 3.67 cycles per object, b0 4.08 to 4.31: b0 misses the
-requirement's 4.0 on all 16 heaps. The bench's default run (heaps 1 to 4,
+requirement's 4.0 on all 16 heaps. The README and signoff/pending give the
+figures as bounds for heaps of this description, a0 up to 3.7 and b0 up to
+4.4, since other draws of such heaps can exceed the worst of these 16. The bench's default run (heaps 1 to 4,
 ``make bench-own``) prints ``FIGURE spill_cycles_per_object`` as the worst of
 them: 3.67 on a0, 4.27 on b0. On the same build the ``workload`` run still
 gives 3.58 on both revisions: it spills too little for b0's change to show.
