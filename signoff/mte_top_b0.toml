@@ -115,14 +115,14 @@ layers = ["V0", "M1"]
 # The nets that the change rewires reach the spare cells' M1 pins through V1
 # vias, which the check counts on M1; their M1 shapes are a0's.
 except = ["u_arb.u_hook.hdr_hold_0", "spare_arbiter_east_low", "_10593_", "_10999_",
-          "u_arb.u_hook.read_request_n_0", "u_arb.u_hook.hdr_hold_1",
-          "spare_arbiter_west_low", "_10594_", "u_arb.u_hook.read_request_n_1", "_00170_",
+          "u_arb.u_hook.read_request_n_0", "_00169_", "u_arb.u_hook.hdr_hold_1",
+          "spare_arbiter_west_low", "_10594_", "u_arb.u_hook.read_request_n_1",
           "u_arb.u_hook.hdr_hold_2", "_10595_", "u_arb.u_hook.read_request_n_2", "_00171_",
           "u_arb.u_hook.hdr_hold_3", "_10596_", "u_arb.u_hook.read_request_n_3", "_00172_",
           "u_arb.u_hook.hdr_hold_4", "_10597_", "u_arb.u_hook.read_request_n_4", "_00173_",
-          "u_arb.u_hook.hdr_hold_5", "u_arb.u_hook.read_request_n_5", "_00174_",
+          "u_arb.u_hook.hdr_hold_5", "_10598_", "u_arb.u_hook.read_request_n_5", "_00174_",
           "u_arb.u_hook.hdr_hold_6", "_10599_", "u_arb.u_hook.read_request_n_6", "_00175_",
-          "u_arb.u_hook.hdr_hold_7", "_10600_", "u_arb.u_hook.read_request_n_7", "_00176_"]
+          "u_arb.u_hook.hdr_hold_7", "u_arb.u_hook.read_request_n_7"]
 reason = "revision b0 is a metal-only respin of a0: an XOR of the two GDS may differ only in V1 and above; the listed nets are those that the change rewires, whose V1 vias to the cells' M1 pins are new or cut, while M1 itself stays as in a0 (GDS XOR)"
 
 [[goal]]
