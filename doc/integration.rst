@@ -63,21 +63,21 @@ engine sees one latency. The mesh stop's clock is to be balanced to the
 mean arrival at the top's port registers, from which the port budgets
 count. Latency from the ``clk`` pin, midway between the early and late
 arrival, on the routed layout's extracted wires (``make clock-report``,
-figures from run 29, the layout of the clean-checkout sign-off):
+figures from run 34, the layout of the clean-checkout sign-off):
 
 ======  ===============  ===============================  =================
 corner  port registers,  port registers, below and above  all registers,
         mean (ps)        the mean (ps)                    mean (ps)
 ======  ===============  ===============================  =================
-SS      640.3            14.8 / 8.7                       646.9
-TT      492.2            14.9 / 10.8                      497.7
-FF      408.4            15.5 / 12.3                      413.3
+SS      661.7            17.3 / 6.9                       666.7
+TT      510.1            12.0 / 5.7                       513.8
+FF      424.8            9.6 / 5.5                        427.9
 ======  ===============  ===============================  =================
 
-At SS the 713 registers at the AXI and barrier ports lie within 24 ps of
-each other, and all 11,192 registers of the top on ``clk`` within 56 ps.
+At SS the 713 registers at the AXI and barrier ports lie within 25 ps of
+each other, and all 11,192 registers of the top on ``clk`` within 73 ps.
 ``pclk`` has a tree of its own at the APB block: its 35 port registers see
-154.9 ps at SS, 119.3 ps at TT and 99.1 ps at FF, within 1 ps. The SS figure is above the 500 ps that the plan aimed at; the
+157.8 ps at SS, 122.3 ps at TT and 101.7 ps at FF, within 1 ps. The SS figure is above the 500 ps that the plan aimed at; the
 plan's clocking section gives the cause (the way from the west edge to the
 eastern slices, and the slices' own trees).
 

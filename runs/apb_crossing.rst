@@ -138,3 +138,115 @@ counted flat), scan flush 19 of 19 on a0 and b0, equivalence of the routed
 a0 netlists, layout identity (slice and the renewed top), ECO gates (slice
 6, top 24), XOR (8 of 32 and 12 of 40 layers differ, on V1 and above).
 
+
+The reply under a core reset
+----------------------------
+
+After the repair of 960f435 one case of the same cause was left. The
+``pclk`` side learns of a core reset two ``pclk`` edges after the core does;
+``mte_regs`` cleared its reply, ``apb_rdata`` and ``apb_error``, with the
+core reset, so in those two edges ``mte_apb`` could take the reply of an
+access that the core had performed from the reset values: a read returned 0
+without PSLVERR, and a refused write (CTX_LIMIT out of range, a
+configuration write while BUSY) got OKAY. 8a17cb7 loads the reply when an
+access executes and gives it no reset; no access executes again until the
+``pclk`` side has seen the reset.
+
+Run 33: the sweep ``reply`` of ``apb_resets``
+---------------------------------------------
+
+``rst_n`` pulses of 3.03, 6.07, 12.11 and 30.13 ns fall at 37 points, 0.137
+to 49.45 ns after the ``pclk`` edge before the setup phase, over a read of
+ROOT_COUNT holding a nonzero value, a write of CTX_LIMIT out of range (0x1F,
+0x7 or 0x10010) and a write of SPILL_SIZE while BUSY (444 points). Built
+with Verilator from the bench of 8a17cb7:
+
+============================  ================================================
+RTL                           outcome
+============================  ================================================
+960f435 (the RTL before)      156 violations, all from pulses falling 20.7 to
+                              37.1 ns after that edge, at every width: 54
+                              reads OKAY with PRDATA 0, 52 CTX_LIMIT writes
+                              and 52 SPILL_SIZE writes OKAY
+8a17cb7, a0                   0 violations: reads OKAY with the value 88,
+                              PSLVERR with 0 60; every refused write PSLVERR
+                              (148 and 148)
+8a17cb7, a0, whole run        the sweeps ``rst`` and ``preset`` as in run 30
+                              (0 violations); BENCH PASS
+0a80e26, a0 and b0 (``make    all three sweeps 0 violations, the same
+ci-bench-own``, clean clone)  outcome counts on both revisions; BENCH PASS;
+                              ``spill_workload`` 3.67 and 4.27 as in run 31
+============================  ================================================
+
+Run 34: layout and sign-off
+---------------------------
+
+The top was laid out again from 8a17cb7. A first layout with the flow
+unchanged left up to nine buffers between slice 7's ``sts_spill_seen`` and
+``spill_seen_q1`` (770 ps: a0 ties the port and its view has no arc, so
+nothing timed the way), and b0's change then missed setup there by 80.1
+ps. e3d4f28 gives the top's flow a budget for those paths (450 ps from the
+pin, applied where the slice's view has no arc). On the layout with it the
+b0 ECO's changed nets left 7 end-of-line and spacing markers at the west
+cluster's first NOR2 in every routing call, where M2 ran full over the
+spares; the ECO now routes again, with its changed nets, the a0 signal nets
+that cross the spares in use on M2 or M3 within 0.3 um (121 nets, of which
+27 changed nets differ from a0 in the end). The slice and the b0 slice came
+out identical to release 1.0's.
+
+=================================  =============================================
+step                               result
+=================================  =============================================
+top flow, final stage              setup +44.0 ps, 0 router markers; 66,603
+                                   cells
+b0 top, metal-only change          16 spare gates and 8 rewired inputs; routed
+                                   in two calls, 0 markers; level setup +44.0
+                                   ps, hold +11.3 ps; through the new logic
+                                   +125.5 ps (SS), +20.0 ps (FF); slices'
+                                   ``sts_spill_seen`` to the status register
+                                   +427.3 ps at least
+b0 top, frozen check               two nets gain V1 vias and three of the old
+                                   list have none (c594477); 10 of 10 items
+respin hook (``make hook-top``)    17 of 17 flops; request to grant +255.8 ps
+                                   (needs 150)
+=================================  =============================================
+
+``make signoff SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` from a clean clone
+of 0a80e26, brought by ``git pull`` to c594477 (the b0 top's frozen list)
+during the slice's run and to faf9c80 (the top's layout identity) during the
+top's; no layout input differs between these commits:
+
+=============  =============================  =================================
+configuration  verdict                        figures
+=============  =============================  =================================
+mte_slice      SIGNOFF PASS, 28 checks        as in run 29: setup +24.9 ps,
+                                              hold +9.2 ps, IR 0.18%
+mte_top        SIGNOFF PASS, 29 checks        setup +50.9 ps (SS, in the
+               (``levels`` included)          crossbar's queues), hold +5.3
+                                              ps (FF, ``m_axi_bid`` into its
+                                              input register); shift setup
+                                              +781.7 ps; IR 0.94% VDD, 1.29%
+                                              VSS; port skew 12.9 ps;
+                                              coverage 99.6% / 99.1%; mutants
+                                              29 of 30 (the header-parse
+                                              pointer bit), control 20 of 20;
+                                              workload 3.58, CTX_LIMIT 8 5.95
+mte_slice_b0   SIGNOFF PASS, 29 checks        setup +21.9 ps, hold +9.2 ps;
+               (``frozen`` included)          frozen 10 of 10
+mte_top_b0     SIGNOFF PASS, 30 checks        setup +50.9 ps, hold +5.3 ps;
+               (``frozen``, ``levels``,       frozen 10 of 10, the four cell
+               goals 6 of 6)                  goals at 0; mutants 29 of 30
+=============  =============================  =================================
+
+The whole run took 13,700 s. The project's own checks then passed on the
+same build (``make signoff`` ended with exit status 0): target checks (top
+utilization 73.2%, spares 3.5%, 21.0 um), hook +255.8 ps, SLVT 6.3% and
+12.8%, pin order, four-state reset check of a0 and b0, clock report (port
+registers 661.7 / 510.1 / 424.8 ps at SS / TT / FF), flat timing (+44.3 ps
+setup func SS, +781.7 ps shift, +9.2 ps hold FF between registers, +5.0 ps
+with the port budgets counted flat), scan flush 19 of 19 on a0 and b0,
+equivalence of the routed a0 netlists, layout identity (the slice as
+recorded, the top as renewed at faf9c80), ECO gates (slice 6, top 24), XOR
+(8 of 32 and 12 of 40 layers differ, on V1 and above). ``make handoff`` on
+the build of e3d4f28 (same layouts) wrote both revisions' views, with
+PIN ORDER and XOR passing.

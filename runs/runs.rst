@@ -263,6 +263,17 @@ DRC counts the router's markers. Each run's record is beside this file.
      - 0
      - 10,558 (53.1%), 172,770 (73.1%)
      - apb_crossing.rst
+   * - 34
+     - both, a0 and b0
+     - 8a17cb7 (the core's APB reply kept through a core reset; flow e3d4f28), clean checkout of c594477
+     - top laid out again, b0 made from it; ``make signoff``: SIGNOFF PASS for all four
+     - +24.9, +50.9, +21.9, +50.9 (slice, top, slice b0, top b0; sign-off)
+     - 0
+     - +9.2, +5.3, +9.2, +5.3 (sign-off)
+     - none
+     - 0
+     - 10,558 (53.1%), 172,834 (73.2%)
+     - apb_crossing.rst
 
 Function and throughput runs:
 
@@ -324,3 +335,8 @@ Function and throughput runs:
      - sign-off mutants, top, with the test-mode ``presetn`` pulses in ``resets``
      - 29 of 30, control 20 of 20 (run 29's draw: 28 of 30)
      - mutants.rst
+   * - 33
+     - 960f435 and 8a17cb7, bench of 8a17cb7
+     - top bench ``apb_resets``, sweep ``reply`` (``rst_n`` over the reply of a read and of refused writes)
+     - 960f435: 156 violations; 8a17cb7 and 0a80e26: none on a0 and b0
+     - apb_crossing.rst

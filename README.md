@@ -12,55 +12,50 @@ termination logic and the registers.
 
 ![Routed top: eight slices over the south logic strip](doc/images/mte_top_routed.png)
 
-**Status: the APB crossing is repaired (960f435) and both revisions are laid
-out again at the top and signed off.** A reset of either domain shorter than
-about two `pclk` periods let an APB access lie in release 1.0 (commit
-445916a, run 28): a refused write or START took effect, or a transfer
-completed with the reply of the one that `presetn` had cut. The top of a0
-was laid out again from the repaired RTL, and b0's top made from it by the
-same metal-only change; the slice is unchanged, identical to release 1.0's.
-Run 29, `make signoff` from a clean clone of 960f435: SIGNOFF PASS for the
-slice (28 checks), the top (29, `levels` included) and the b0 slice (29,
-`frozen`); the same clone, brought to 9a1a479 (the b0 ECO's scan fix and the
-bench's test-mode check; the bench commits after it add only own runs and
-checks), gave SIGNOFF PASS for the b0 top (30 checks, `frozen` and `levels`
-included); the project's own checks then passed on that build (`make
-signoff` exit 0). Revision b0 is made from the a0 layouts by metal-only
-changes (6 gates in the slice, 24 at the top; the XOR of both levels differs
-on V1 and above only). The figures below come from run 29 (RTL of 960f435,
-flow of b161ad3, the b0 ECO of 9a1a479) unless a row names another run; each
-run is in [runs/runs.rst](runs/runs.rst); the repair, its bench runs and run
-29 are in [runs/apb_crossing.rst](runs/apb_crossing.rst); release 1.0's run
-is in [runs/release.rst](runs/release.rst) and the closure of a0 in
-[runs/a0_closure.rst](runs/a0_closure.rst). Open: b0 misses the throughput
-target on a workload whose stacks spill to memory (below).
+**Status: both revisions are signed off (run 34).** `make signoff` from a
+clean clone of c594477 gave SIGNOFF PASS for the slice (28 checks), the
+top (29, `levels` included), the b0 slice (29, `frozen` included) and the
+b0 top (30, `frozen` and `levels` included), and the project's own checks
+passed on that build (`make signoff` exit 0). The clone was made at 0a80e26 and brought by
+`git pull` to c594477 during the slice's run and to faf9c80 during the
+top's (no layout input differs). The slice's layout is the one of release
+1.0; the top is laid out from the RTL of 8a17cb7 with the flow
+of e3d4f28. Revision b0 is made from the a0 layouts by metal-only changes
+(6 gates in the slice, 24 at the top; the XOR of both levels differs on V1
+and above only). The figures below come from run 34 unless a row names
+another run; each run is in [runs/runs.rst](runs/runs.rst), the APB
+crossing's runs in [runs/apb_crossing.rst](runs/apb_crossing.rst), release
+1.0's in [runs/release.rst](runs/release.rst) and the closure of a0 in
+[runs/a0_closure.rst](runs/a0_closure.rst). Open: the throughput target on
+a workload whose stacks spill to memory (b0) and on a heap spread over 2 MB
+(a0 and b0), and the items below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup +74.7 ps, hold +1.9 ps (`bar_ref` into the barrier's input register, SS); shift: +778.6 ps, +1.9 ps (sign-off, every mode and corner); b0 top: setup +74.7 ps, hold +1.7 ps | run 29 |
-| flat timing across both levels (own script) | met | between registers: setup +44.3 ps (func, SS), +778.6 ps (shift, SS); hold +9.0 ps (FF, both modes) | `make flat-timing`, run 29 |
-| throughput: the workload (8,192 objects in a 512 KB heap, 32 consecutive types, mean 2.5 references, 64 roots, 200-cycle memory, CTX_LIMIT 16) | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95), on a0 and on b0; the figure holds while the frequently used types keep their own entries in the type-layout cache | top bench `workload`, run 29 |
+| core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | slice: setup +24.9 ps, hold +9.2 ps; top: setup +50.9 ps (in the crossbar's queues), hold +5.3 ps (FF, `m_axi_bid` into its input register); shift: +781.7 ps, +5.3 ps (sign-off, every mode and corner); b0 slice: +21.9 ps, +9.2 ps; b0 top: setup +50.9 ps, hold +5.3 ps | run 34 |
+| flat timing across both levels (own script) | met | between registers: setup +44.3 ps (func, SS), +781.7 ps (shift, SS); hold +9.2 ps (FF, both modes), +5.0 ps with the port budgets counted flat | `make flat-timing`, run 34 |
+| throughput: the workload (8,192 objects in a 512 KB heap, 32 consecutive types, mean 2.5 references, 64 roots, 200-cycle memory, CTX_LIMIT 16) | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95), on a0 and on b0; the figure holds while the frequently used types keep their own entries in the type-layout cache | top bench `workload`, run 34 |
 | throughput: a workload whose stacks spill to memory (12,000 objects of 2 to 4 references and 0 to 9 primitive words, packed in a 2 MB heap, 8 types, 64 roots, 200-cycle memory, CTX_LIMIT 16) | at most 4.0 cycles per object | a0 up to 3.7; **b0 up to 4.4: missed** (heaps 1 to 4: a0 3.67, b0 4.27 at worst; 16 heaps: a0 3.51 to 3.67, b0 4.08 to 4.31) | top bench `spill_workload` (`make bench-own`), run 31 |
 | throughput: the same objects spread over the whole 2 MB heap | at most 4.0 cycles per object | **a0 4.19 to 4.30, b0 4.82 to 4.89: missed** (four heaps, not committed cases) | run 31 |
-| outlines (locked goals) | slice 20,513 um2, top 238,782 um2 | slice 106.704 x 192.24 um (20,512.8 um2, 53.1% utilization); top 952.992 x 250.56 um (73.1%) | run 29 |
+| outlines (locked goals) | slice 20,513 um2, top 238,782 um2 | slice 106.704 x 192.24 um (20,512.8 um2, 53.1% utilization); top 952.992 x 250.56 um (73.2%) | run 34 |
 | channels between slices | at most 12 um | 10.368 um | `make check-top` |
 | south pin order | frozen order of the integration notes | 894 pins in order | `make pin-order` |
-| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels and in b0 | run 29 |
-| SLVT share | at most 32% of cells | slice 6.3%, top 11.2% (routed) | `make vt-share`, run 29 |
-| spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.5%, 21.0 um | `make check`, run 29 |
-| static IR drop | 1.0% slice, 1.9% top | slice 0.18%; top 0.94% VDD, 1.29% VSS with the slices' currents | run 29 |
-| clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 16.0 ps at SS (sign-off clocks check) | run 29 |
-| top clock latency (plan's aim) | near 500 ps at SS | 640.3 ps at the port registers (TT 492.2, FF 408.4); sign-off's clocks check reads a mean of 665.4 ps at SS: open | `make clock-report`, run 29 |
-| b0 request-to-grant slack | at least 150 ps kept in a0 | +175.0 ps in a0, header flags 0.3 um and arbiter spares 7.1 um from the read requests; after b0's change at least +108.1 ps | `make hook-top`, run 29 |
-| b0 changes | at most 30 gates each, metal only | slice 6 cells, top 24; XOR differs on V1 and above only (slice 8 of 32 layers, top 12 of 40); both b0 levels SIGNOFF PASS with `frozen` | `make eco-gates xor-slice xor-top`, run 29 |
-| cells | 28,000 per slice and 17,000 at the top first planned; about 34,000 and 29,500 corrected | 33,875 and 28,792 at synthesis; 43,990 and 65,278 routed (plan, cell counts) | `make cell-counts`, run 29 |
-| bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.5%, 99.1% | run 29 |
-| mutants | 85% of 30, 70% of 20 control | all four pass (slice 93.3%, control 90%; top 93.3%, 100%; b0 top 93.3%, 100%); each top survivor got a test, after which both tops' draws give 96.7% (the one left changes no port, runs/mutants.rst) | runs 29, 32 |
-| APB accesses cut by short resets (own bench run) | an access that gets PSLVERR has no effect; every transfer gets its own reply | 0 violations in 308 `rst_n` and 420 `presetn` points on a0 and b0 (release 1.0's RTL: 176) | top bench `apb_resets` (`make bench-own`), run 30 |
-| scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists of a0 and of b0 | `make scan-flush`, `make b0-checks`, run 29 |
-| no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists of a0 and b0 | `make xcheck`, `make b0-checks`, run 29 |
-| CI from a clean checkout | aim of 20 minutes | 1,095 s on the CI machine before the own bench runs were added; here, with an empty HOME, 725 s at dcda12c, where the own bench runs failed (the b0 bench patch no longer applied), and that part alone passed in 186 s at ec9de41 | `.ci/run` at 5f012af; local runs |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on the command's draw (run 29) and, on the layout of runs 24 to 28, a second (seed 21) | runs 20, 25, 29 |
+| routing layers | slice M1 to M5, top M1 to M7 | no wire above; 0 router markers at both levels and in b0 | run 34 |
+| SLVT share | at most 32% of cells | slice 6.3%, top 12.8% (routed) | `make vt-share`, run 34 |
+| spares | 3% of cell area, each type within 25 um | slice 3.2%, 21.5 um; top 3.5%, 21.0 um | `make check`, run 34 |
+| static IR drop | 1.0% slice, 1.9% top | slice 0.18%; top 0.94% VDD, 1.29% VSS with the slices' currents | run 34 |
+| clock skew at port registers | within 5% of the period of the mean | slice 22.4 ps, top 12.9 ps at SS (sign-off clocks check) | run 34 |
+| top clock latency (plan's aim) | near 500 ps at SS | 661.7 ps at the port registers (TT 510.1, FF 424.8); sign-off's clocks check reads a mean of 692.8 ps at SS: open | `make clock-report`, run 34 |
+| b0 request-to-grant slack | at least 150 ps kept in a0 | +255.8 ps in a0, header flags 0.5 um and arbiter spares 7.0 um from the read requests; after b0's change at least +125.5 ps | `make hook-top`, run 34 |
+| b0 changes | at most 30 gates each, metal only | slice 6 cells, top 24; XOR differs on V1 and above only (slice 8 of 32 layers, top 12 of 40); both b0 levels SIGNOFF PASS with `frozen` | `make eco-gates xor-slice xor-top`, run 34 |
+| cells | 28,000 per slice and 17,000 at the top first planned; about 34,000 and 29,500 corrected | 33,875 and 28,762 at synthesis; 43,990 and 66,603 routed (plan, cell counts) | `make cell-counts`, run 34 |
+| bench, coverage | 90% lines and branches | both benches pass, and the gate-level runs from random power-up states; slice 99.3% lines, 98.6% branches; top 99.6%, 99.1% | run 34 |
+| mutants | 85% of 30, 70% of 20 control | all four pass (slice 93.3%, control 90%; top 96.7%, 100%; b0 top 96.7%, 100%); the one top survivor is the header-parse pointer bit that changes no port (runs/mutants.rst) | run 34 |
+| APB accesses cut by short resets (own bench run) | an access that gets PSLVERR has no effect; every transfer gets its own reply | 0 violations in 308 `rst_n`, 420 `presetn` and 444 `rst_n`-over-reply points on a0 and b0 | top bench `apb_resets` (`make bench-own`), runs 30, 33 |
+| scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists of a0 and of b0 | `make scan-flush`, `make b0-checks`, run 34 |
+| no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists of a0 and b0 | `make xcheck`, `make b0-checks`, run 34 |
+| CI from a clean checkout | aim of 20 minutes | 891 s on the CI machine at ff21ee6; here the own bench runs (`make ci-bench-own`) passed in 330 s from a clean clone of 0a80e26, and the whole `.ci/run` was not repeated | `.ci/run` at ff21ee6; local run |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on the command's draw (run 34) and, on the layout of runs 24 to 28, a second (seed 21) | runs 20, 25, 34 |
 
 The top's first sign-off run (run 17) failed gate-level simulation,
 crossings, electrical, three shift-mode timing items and static drop. The
@@ -90,20 +85,22 @@ latency trials and the DRC draws are in
   committed cases) against at most 4.0; the cause, most likely the first
   fills of the many more bitmap lines, was not measured (signoff/pending,
   `spread_heap_cycles_per_object`).
-- The top's clock latency at SS is 640 ps at the port registers, above the
+- The top's clock latency at SS is 662 ps at the port registers, above the
   plan's aim of about 500 ps, set by the way from the west edge to the
   eastern slices and by the slices' own trees (plan, clocking).
 - The project's own equivalence step proves the routed a0 netlists of
   both levels (`make equivalence-routed`), but gave no answer on the b0
   netlists of run 28, also with a budget of 2,400 s, with a0's synthesis
   stages as hints, or compared after the reset (runs/release.rst); it was
-  not tried again on run 29's b0. b0 rests on sign-off's equivalence
+  not tried again on the b0 of runs 29 and 34. b0 rests on sign-off's equivalence
   check, which proves both levels.
 - The top's second DRC draw (seed 21) was made on the layout of runs 24 to
-  28, not on run 29's.
-- Flat hold with the port budgets counted flat reads -11.3 ps (between registers +9.0 ps; sign-off's top run, which counts the budgets from the top's registers, passes with +1.9 ps).
+  28, not on run 34's.
 - Cells: the slices are 21% over the first estimate with NUM_CTX at its
   lowest legal value (16), the top 69% (plan, cell counts).
+- The hand-off views (`make handoff`) were written from the build of
+  e3d4f28, whose layouts equal run 34's byte for byte, not from run 34's
+  own build.
 
 ## Building and testing
 
