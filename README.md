@@ -13,12 +13,13 @@ termination logic and the registers.
 ![Routed top: eight slices over the south logic strip](doc/images/mte_top_routed.png)
 
 **Status: both revisions are signed off (run 34).** `make signoff` from a
-clean clone of c594477 gave SIGNOFF PASS for the slice (28 checks), the
-top (29, `levels` included), the b0 slice (29, `frozen` included) and the
-b0 top (30, `frozen` and `levels` included), and the project's own checks
-passed on that build (`make signoff` exit 0). The clone was made at 0a80e26 and brought by
-`git pull` to c594477 during the slice's run and to faf9c80 during the
-top's (no layout input differs). The slice's layout is the one of release
+clean clone gave SIGNOFF PASS for the slice (28 checks), the top (29,
+`levels` included), the b0 slice (29, `frozen` included) and the b0 top
+(30, `frozen` and `levels` included), and the project's own checks passed
+on that build (`make signoff` exit 0). The clone was made at 0a80e26 and
+brought by `git pull` to c594477 (the b0 top's frozen list) during the
+slice's run and to faf9c80 (the top's layout identity) during the top's;
+no layout input differs between these commits. The slice's layout is the one of release
 1.0; the top is laid out from the RTL of 8a17cb7 with the flow
 of e3d4f28. Revision b0 is made from the a0 layouts by metal-only changes
 (6 gates in the slice, 24 at the top; the XOR of both levels differs on V1
