@@ -55,7 +55,7 @@ a workload whose stacks spill to memory (b0) and on a heap spread over 2 MB
 | APB accesses cut by short resets (own bench run) | an access that gets PSLVERR has no effect; every transfer gets its own reply | 0 violations in 308 `rst_n`, 420 `presetn` and 444 `rst_n`-over-reply points on a0 and b0 | top bench `apb_resets` (`make bench-own`), runs 30, 33 |
 | scan chains shift (own simulation) | every chain | 19 of 19 on the routed netlists of a0 and of b0 | `make scan-flush`, `make b0-checks`, run 34 |
 | no control output unknown after reset | four-state simulation | both levels, RTL and routed netlists of a0 and b0 | `make xcheck`, `make b0-checks`, run 34 |
-| CI from a clean checkout | aim of 20 minutes | 891 s on the CI machine at ff21ee6; here the own bench runs (`make ci-bench-own`) passed in 330 s from a clean clone of 0a80e26, and the whole `.ci/run` was not repeated | `.ci/run` at ff21ee6; local run |
+| CI from a clean checkout | aim of 20 minutes | 891 s on the CI machine at ff21ee6; here, from a clean clone of 827519d with an empty HOME, every part passed in 926 s | `.ci/run` at ff21ee6; local run at 827519d |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass; the slice's DRC ran on the command's sample and three more draws (44 of 220 windows each, about 91 distinct); the top's on the command's draw (run 34) and, on the layout of runs 24 to 28, a second (seed 21) | runs 20, 25, 34 |
 
 The top's first sign-off run (run 17) failed gate-level simulation,
