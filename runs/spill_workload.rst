@@ -58,7 +58,13 @@ it; the miss is listed in signoff/pending and in the README.
 How the heap is filled moves both figures. Without primitive words (0.37 MB
 used) a0 gave 3.38 to 3.44 and b0 3.95 to 4.03 on four heaps; with 4 to 14
 primitive words (1.1 to 1.3 MB) a0 3.73 to 3.85 and b0 4.33 to 4.59; with
-objects spread over the whole 2 MB a0 4.19 to 4.30 and b0 4.82 to 4.89, so a0
-too misses 4.0 there. The committed heaps follow the ``workload`` run's 0 to 9
-primitive words. The cause of the rise with the heap's extent, most likely
-the first fills of more bitmap lines, was not measured.
+objects spread over the whole 2 MB a0 4.19 to 4.30 and b0 4.82 to 4.89 on
+four heaps, so a0 too misses 4.0 there. Sixteen further heaps with the
+objects placed at random over the whole 2 MB without overlap (0 to 7
+primitive words, otherwise as above), measured on the RTL of 5ba9419
+outside the numbered runs and not kept, gave a0 3.95 to 4.44 and b0 4.37 to
+5.23. The README and signoff/pending therefore give bounds for objects placed
+at random over the whole 2 MB: a0 up to 4.5, b0 up to 5.3. The committed
+heaps follow the ``workload`` run's 0 to 9 primitive words. The cause of the
+rise with the heap's extent, most likely the first fills of more bitmap
+lines, was not measured.

@@ -37,7 +37,7 @@ a workload whose stacks spill to memory (b0) and on a heap spread over 2 MB
 | flat timing across both levels (own script) | met | between registers: setup +44.3 ps (func, SS), +781.7 ps (shift, SS); hold +9.2 ps (FF, both modes), +5.0 ps with the port budgets counted flat | `make flat-timing`, run 34 |
 | throughput: the workload (8,192 objects in a 512 KB heap, 32 consecutive types, mean 2.5 references, 64 roots, 200-cycle memory, CTX_LIMIT 16) | at most 4.0 cycles per object | 3.58 (CTX_LIMIT 8: 5.95), on a0 and on b0; the figure holds while the frequently used types keep their own entries in the type-layout cache | top bench `workload`, run 34 |
 | throughput: a workload whose stacks spill to memory (12,000 objects of 2 to 4 references and 0 to 9 primitive words, packed in a 2 MB heap, 8 types, 64 roots, 200-cycle memory, CTX_LIMIT 16) | at most 4.0 cycles per object | a0 up to 3.7; **b0 up to 4.4: missed** (heaps 1 to 4: a0 3.67, b0 4.27 at worst; 16 heaps: a0 3.51 to 3.67, b0 4.08 to 4.31) | top bench `spill_workload` (`make bench-own`), run 31 |
-| throughput: the same objects spread over the whole 2 MB heap | at most 4.0 cycles per object | **a0 4.19 to 4.30, b0 4.82 to 4.89: missed** (four heaps, not committed cases) | run 31 |
+| throughput: such objects (0 to 9 primitive words) placed at random over the whole 2 MB heap | at most 4.0 cycles per object | **a0 up to 4.5, b0 up to 5.3: missed** (not committed cases) | runs/spill_workload.rst |
 | outlines (locked goals) | slice 20,513 um2, top 238,782 um2 | slice 106.704 x 192.24 um (20,512.8 um2, 53.1% utilization); top 952.992 x 250.56 um (73.2%) | run 34 |
 | channels between slices | at most 12 um | 10.368 um | `make check-top` |
 | south pin order | frozen order of the integration notes | 894 pins in order | `make pin-order` |
@@ -81,10 +81,10 @@ latency trials and the DRC draws are in
   write response, which is the requirements' b0 change itself
   (runs/spill_workload.rst; signoff/pending,
   `b0_spill_workload_cycles_per_object`).
-- Throughput with the same objects spread over the whole 2 MB heap: 4.19 to
-  4.30 cycles per object on a0 and 4.82 to 4.89 on b0 (four heaps, not
-  committed cases) against at most 4.0; the cause, most likely the first
-  fills of the many more bitmap lines, was not measured (signoff/pending,
+- Throughput with such objects placed at random over the whole 2 MB heap:
+  up to 4.5 cycles per object on a0 and up to 5.3 on b0 against at most
+  4.0; the cause, most likely the first fills of the many more bitmap
+  lines, was not measured (runs/spill_workload.rst; signoff/pending,
   `spread_heap_cycles_per_object`).
 - The top's clock latency at SS is 662 ps at the port registers, above the
   plan's aim of about 500 ps, set by the way from the west edge to the
